@@ -1,0 +1,128 @@
+=============
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by working concrete cases through it:
+area and pin counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans,
+and the design's own hazards. Every fault below was shown with a failing case and is fixed in the specification. The
+last column names the test or run that covers it. Test names are runs of the top-level testbench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The weight path (bank, weight word register, tile pin register, weight flops) was one stage deeper than the
+       plane path, so word 127 (tile 7, column 15) landed one cycle after the next pass's first plane used it, and
+       column 15 of the first result of every pass after pass 0 used old weights.
+     - serious
+     - Weight words are issued by the issue loop and are written at the end of the cycle in which a plane issued in
+       the same cycle is in stage P. Word 0 follows the last plane, and the first plane follows the last word
+       without waiting for its write (specification, weight path).
+     - ``passes``: every pass boundary with changed weights in every column, tile 7 column 15 included
+   * - R2
+     - A load could start before its half was full, and after reset no load ever started. Pass 1's beats arriving
+       200 cycles into an all-zero pass 0 gave a load of 56 new and 72 stale words.
+     - serious
+     - A load starts only when its half is full and ``ENABLE`` is set. After a core reset the first load starts as
+       soon as half 0 is full (specification, issue loop).
+     - ``links``: late weight stream; first pass after each reset in ``resets``
+   * - R3
+     - Handshake outputs stayed high for about three cycles after a reset pin fell, because the reset was purely
+       synchronous. ``s_axi_rvalid`` stayed high 8 ns into ``s_axi_aresetn``.
+     - serious
+     - Reset synchronizers with asynchronous assertion gate every handshake output of their domain directly
+       (specification, resets).
+     - ``handshake_reset``: each reset asserted in every cycle of a transfer on each link and AXI channel
+   * - R4
+     - A synchronous clear cannot reach registers behind a closed clock gate. A core reset after two beats left
+       the beat count at two and shifted every later step by two beats.
+     - serious
+     - The fill control (beat count, held beats, write-register state) is on the free-running clock and is reset;
+       the gated groups hold only data, which no reset clears (specification, clock gates).
+     - ``resets``: core reset after each beat position of a step, then a full pass checked
+   * - R5
+     - A core reset left the weight link's word count, target half and half-full flags as they were, so a reset
+       after 60 words wrote the restarted stream into the wrong places.
+     - serious
+     - A core reset clears the weight link's input register, word count, target half and half-full flags
+       (specification, what each reset does).
+     - ``resets``: core reset in the middle of a weight stream, then two full passes checked
+   * - R6
+     - Stage P (plane select, fan-out to 128 ANDs, 16-operand carry-save tree, resolved column sum) needed about
+       990 ps at SS in LVT, and SLVT on every P cell would exceed the 25% cap.
+     - serious
+     - The plane has its own register, one copy per four columns. The column sum stays in carry-save form into
+       stage A, and the tree adds unsigned operands with the offset removed in A (specification, bit-serial tile).
+     - placed timing of the tile at SS with the slack of stages P and A; SLVT share script
+   * - R7
+     - Banks at the north end of their columns left a 38 um empty gap between tiles below each bank, against the
+       12 um channel limit.
+     - serious
+     - Each bank stands at the south end of its column, and the column above it holds the fill slice and the bank's
+       input buffers (specification, floorplan).
+     - floorplan check script: channel widths and empty gaps between partitions
+   * - R8
+     - The kit's SRAM model ORs each write into the stored word. From step 256 (ring reuse) and pass 2 (weight half
+       reuse) every simulation returned wrong data.
+     - serious
+     - The project simulates the SRAM with its own model, in which a write replaces the word, and names it in the
+       macro's sign-off entry (specification, memories).
+     - ``workload``: a ring wrap and a third pass whose values differ bit by bit from the first
+   * - R9
+     - Bubble-free issue was claimed with every input ready, but the link brings one step every four cycles and the
+       banks are written only in cycles without a read. Two passes of all-zero steps lost about 660 cycles a pass.
+     - serious
+     - Issue bubbles count only idle cycles with the next step stored, its weights loaded and a slot free.
+       Link-starved cycles are a separate figure, and the stream bound (mean width about 3.5) is stated
+       (specification, issue bubbles).
+     - ``zeros``: a full ring of 256 all-zero steps gives one result per cycle; ``workload`` prints both figures
+   * - R10
+     - At 12 columns the weight layout and the result width contradicted the fixed 128-cycle load and 384-bit link.
+     - minor
+     - The port widths are fixed; the load length and the word layout follow ``COLUMNS`` (specification, size
+       parameter).
+     - tested only if the trial synthesis selects fewer than 16 columns
+   * - R11
+     - A ready input registered before use sends a result or an AXI response twice while ready stays high, and
+       dropping valid after each beat halves the result rate at ``w = 1``.
+     - serious
+     - ``res_ready``, ``s_axi_bready`` and ``s_axi_rready`` act on their output registers in the cycle they arrive
+       (interface, links and AXI4-Lite timing).
+     - ``links`` and ``axi``: ready held high across back-to-back beats and toggled every cycle
+   * - R12
+     - Shift at 10 ns on both clocks needs the chip's divider bypassed in test, and a one-cycle ``aclk`` command is
+       seen on two core edges.
+     - minor
+     - Both are stated; command pulses are edge-detected in the core (specification, clocks).
+     - scan shift simulation at 10 ns on both clocks; ``axi``: a command written twice in a row acts twice
+   * - R13
+     - The result queue rule counted only stages I0 to R4 (9 entries at ``w = 1``), but a slot is held until its
+       credit returns.
+     - minor
+     - The queue depth is derived from the slot round trip: 12 entries (specification, result slots).
+     - ``zeros`` with ``res_ready`` high at ``w = 1``: no bubble; ``links``: back-pressure, no result lost
+   * - R14
+     - At FF, data to the tiles nearest the center arrives about 40 ps after launch against about 100 ps of tile
+       clock latency, so about 140 tile inputs would need hold buffers.
+     - minor
+     - The top's clock tree allows for each tile's insertion delay.
+     - flat timing at FF across the hierarchy, hold on tile inputs (not yet run: needs the routed levels)
+   * - R15
+     - The weight bank is single-port, so the link cannot write the free half while a load reads the other every
+       cycle.
+     - minor
+     - Load reads have priority and ``wgt_ready`` is low for the length of the load, apart from one held beat
+       (specification, weight link).
+     - ``links``: weight beats offered throughout a load are held and accepted after it
+   * - R16
+     - A step's first plane must load the accumulator; otherwise back-to-back ``w = 1`` steps carry the previous
+       sum.
+     - minor
+     - The first plane loads ``acc`` with the column sum (specification, bit-serial tile).
+     - ``passes``: back-to-back ``w = 1`` steps with nonzero planes
