@@ -1,0 +1,92 @@
+module mxu_result
+  import mxu_pkg::*;
+#(
+  parameter int ENTRIES = 12
+) (
+  input  logic                     clk,
+  input  logic                     reset_n,
+  input  logic                     test_mode,
+  input  logic                     sum_valid,
+  input  logic [16*SUM_BITS-1:0]   sum_data,
+  input  logic                     res_ready,
+  output logic                     res_valid,
+  output logic [16*SUM_BITS-1:0]   res_data,
+  output logic                     leave
+);
+
+  localparam int WAITING = ENTRIES - 1;
+  localparam int INDEX_BITS = $clog2(WAITING);
+  localparam int COUNT_BITS = $clog2(WAITING + 1);
+
+  logic [16*SUM_BITS-1:0]  entry [WAITING];
+  logic [INDEX_BITS-1:0]   write_index;
+  logic [INDEX_BITS-1:0]   read_index;
+  logic [COUNT_BITS-1:0]   waiting;
+  logic                    waiting_any;
+  logic                    advance;
+  logic                    keep;
+  logic                    pop;
+  logic                    head_clk;
+  logic [16*SUM_BITS-1:0]  head_next;
+
+  assign waiting_any = waiting != '0;
+  assign advance = !res_valid | res_ready;
+  assign keep = sum_valid & (waiting_any | !advance);
+  assign pop = res_valid & res_ready & waiting_any;
+  assign leave = res_valid & res_ready;
+
+  // waiting entries; every new result is written at write_index and kept only if it does not go to the head
+  for (genvar i = 0; i < WAITING; i++) begin : g_entry
+    logic                   entry_clk;
+    logic [16*SUM_BITS-1:0] word;
+
+    mxu_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (sum_valid & (write_index == INDEX_BITS'(i))),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= sum_data;
+    end
+
+    assign entry[i] = word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_index <= '0;
+      read_index  <= '0;
+      waiting     <= '0;
+    end else begin
+      if (keep)
+        write_index <= (write_index == INDEX_BITS'(WAITING - 1)) ? '0 : write_index + 1'b1;
+      if (pop)
+        read_index <= (read_index == INDEX_BITS'(WAITING - 1)) ? '0 : read_index + 1'b1;
+      waiting <= waiting + COUNT_BITS'(keep) - COUNT_BITS'(pop);
+    end
+  end
+
+  // head, the result port register, steered by res_ready alone
+  assign head_next = waiting_any ? entry[read_index] : sum_data;
+
+  mxu_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (advance & (waiting_any | sum_valid)),
+    .test_enable (test_mode),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    res_data <= head_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      res_valid <= 1'b0;
+    else
+      res_valid <= !advance | waiting_any | sum_valid;
+  end
+
+endmodule
