@@ -1,0 +1,72 @@
+{
+  "top": "mxu_tile",
+  "files": [
+    "rtl/mxu_pkg.sv",
+    "rtl/mxu_clock_gate.sv",
+    "rtl/mxu_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mxu_tb",
+    "files": [
+      "rtl/mxu_reset_sync.sv",
+      "rtl/mxu_sram.sv",
+      "rtl/mxu_fill_slice.sv",
+      "rtl/mxu_fill.sv",
+      "rtl/mxu_width.sv",
+      "rtl/mxu_seq.sv",
+      "rtl/mxu_wload.sv",
+      "rtl/mxu_reduce.sv",
+      "rtl/mxu_result.sv",
+      "rtl/mxu_regs.sv",
+      "rtl/mxu.sv",
+      "tb/mxu_tb_pkg.sv",
+      "tb/mxu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "instance": "dut.g_slot[0].u_tile",
+    "plusargs": [
+      "+test=workload",
+      "+test=zeros",
+      "+test=passes",
+      "+test=traffic +seed=1",
+      "+test=traffic +seed=2",
+      "+test=axi",
+      "+test=reset_core",
+      "+test=reset_ctrl",
+      "+test=reset_both"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/mxu_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mxu_tile/config.mk",
+    "sdc": [
+      "sdc/mxu_tile.func.sdc",
+      "sdc/mxu_tile.shift.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,18 @@
+include = "signoff/mxu.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/mxu/synth.v"
+odb = "build/mxu/final.odb"
+gds = "build/mxu/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; functional mode holds scan_en and test_mode low"
