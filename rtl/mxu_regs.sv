@@ -62,6 +62,8 @@ module mxu_regs
   logic [3:0]  write_strobe;
   logic [7:2]  read_address;
   logic [31:0] scratch;
+  logic        enable_bit;
+  logic        clear_pulse;
   logic        address_accept;
   logic        data_accept;
   logic        read_accept;
@@ -121,18 +123,23 @@ module mxu_regs
   // registers
   always_ff @(posedge s_axi_aclk) begin
     if (!reset_n) begin
-      enable  <= 1'b0;
-      clear   <= 1'b0;
-      scratch <= 32'd0;
+      enable_bit  <= 1'b0;
+      clear_pulse <= 1'b0;
+      scratch     <= 32'd0;
     end else begin
-      clear <= write_go & !write_error & (write_register == COMMAND) & write_strobe[0] & write_data[0];
+      clear_pulse <= write_go & !write_error & (write_register == COMMAND) & write_strobe[0] & write_data[0];
       if (write_go & !write_error & (write_register == CTRL) & write_strobe[0])
-        enable <= write_data[0];
+        enable_bit <= write_data[0];
       for (int b = 0; b < 4; b++)
         if (write_go & !write_error & (write_register == SCRATCH) & write_strobe[b])
           scratch[8*b +: 8] <= write_data[8*b +: 8];
     end
   end
+
+  // The reset register gates both outputs, so the core sees a control reset one aclk edge
+  // before these registers are cleared, and a command set in that edge never reaches it.
+  assign enable = enable_bit & reset_n;
+  assign clear = clear_pulse & reset_n;
 
   // read handshake
   assign read_held_next = read_accept | (read_held & !read_done);
@@ -157,7 +164,7 @@ module mxu_regs
   // core counters read zero while the core is in reset
   always_comb begin
     case (read_address[4:2])
-      CTRL:    read_value = {31'b0, enable};
+      CTRL:    read_value = {31'b0, enable_bit};
       STATUS:  read_value = {26'b0, status};
       PASSES:  read_value = core_reset_n ? passes : 32'd0;
       RESULTS: read_value = core_reset_n ? results : 32'd0;
