@@ -47,6 +47,7 @@
       "+test=passes",
       "+test=traffic +seed=1",
       "+test=traffic +seed=2",
+      "+test=pressure",
       "+test=axi",
       "+test=reset_core",
       "+test=reset_ctrl",

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Reference model of the Dungloe-MXU engine: exact results and port timing.
-
-Run `python3 model/mxu_model.py cases tests/cases` to rewrite the test cases, or
-`python3 model/mxu_model.py report tests/cases/workload.hex` to print a case's figures.
-"""
+"""Reference model of the Dungloe-MXU engine: exact results and port timing."""
 
 import argparse
 import os
@@ -50,6 +46,18 @@ class Random:
         x ^= (x << 5) & 0xFFFFFFFF
         self.state = x
         return x
+
+
+def ready_pattern(cycle):
+    """res_ready of the back-pressure case: low, toggling, high and scattered, 48 cycles each"""
+    segment = (cycle // 48) % 4
+    if segment == 0:
+        return False
+    if segment == 1:
+        return cycle % 2 == 1
+    if segment == 2:
+        return True
+    return bool((((cycle * 0x9E3779B1) & 0xFFFFFFFF) >> 16) & 1)
 
 
 def to_signed(value, bits):
@@ -321,11 +329,12 @@ class Engine:
 
 
 class Case:
-    def __init__(self, name, title, passes, act_start=0):
+    def __init__(self, name, title, passes, act_start=0, pressure=False):
         self.name = name
         self.title = title
         self.passes = passes
         self.act_start = act_start
+        self.pressure = pressure
 
     def build(self):
         self.steps = []
@@ -360,7 +369,7 @@ class Case:
             act_accept = act_valid and engine.act_ready
             wgt_valid = wgt_pass < len(self.passes) and c >= wgt_wait_until
             wgt_accept = wgt_valid and engine.wgt_ready
-            engine.tick(act_accept, wgt_accept, True)
+            engine.tick(act_accept, wgt_accept, ready_pattern(c) if self.pressure else True)
             if act_accept:
                 act_sent += 1
             if wgt_accept:
@@ -394,7 +403,7 @@ class Case:
             for step in steps[:3]:
                 assert step_result(step, words) == direct_result(step, words)
         out = {}
-        out[0] = len(self.passes) | (1 << 16) | (self.act_start << 32)
+        out[0] = len(self.passes) | (1 << 16) | (self.act_start << 32) | (int(self.pressure) << 64)
         for index, spec in enumerate(self.passes):
             out[LINE_PASS + index] = (spec.get("seed", 0) | (spec["mode"] << 32)
                                       | (spec.get("source", 0) << 40)
@@ -411,7 +420,7 @@ class Case:
                 value = result_value(results[step])
                 for part in range(3):
                     out[base + 1 + 3 * slot + part] = (value >> (128 * part)) & ((1 << 128) - 1)
-        bubbles = self.check_bubbles(engine)
+        bubbles = 0 if self.pressure else self.check_bubbles(engine)
         out[LINE_TIMING] = (fires[-1] + 1) | (engine.starved << 32) | (bubbles << 64)
         for index in range(0, len(fires), 4):
             value = 0
@@ -446,6 +455,9 @@ def all_cases():
              [{"seed": 0x5151515, "mode": MODE_RANDOM},
               {"seed": 0x6262626, "mode": MODE_EDGES},
               {"seed": 0x7373737, "mode": MODE_FULL}]),
+        Case("pressure", "stored width-1 steps and random widths under a fixed res_ready pattern",
+             [{"seed": 0x1A2B3C4, "mode": MODE_ONES, "wgt_start": 1200},
+              {"seed": 0x5D6E7F8, "mode": MODE_RANDOM}], pressure=True),
         Case("reset", "two passes restarted after each reset",
              [{"seed": 0x0808080, "mode": MODE_EDGES},
               {"seed": 0x0909090, "mode": MODE_ONES}]),

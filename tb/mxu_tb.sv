@@ -77,24 +77,24 @@ module mxu_tb;
   );
 
   // run state and reporting
-  string test_name;
-  int errors;
-  int seed_value;
+  string test_name = "";
+  int errors = 0;
+  int seed_value = 0;
   logic [31:0] random_state = 32'h1;
   real half_period = 0.5;
-  int count_results;
-  int count_act_beats;
-  int count_wgt_words;
-  int count_axi;
-  int count_ready_predictions;
-  int count_issues;
-  int count_reset_samples;
-  int count_status;
+  int count_results = 0;
+  int count_act_beats = 0;
+  int count_wgt_words = 0;
+  int count_axi = 0;
+  int count_ready_predictions = 0;
+  int count_issues = 0;
+  int count_reset_samples = 0;
+  int count_status = 0;
 
-  int cycle;
-  int acycle;
+  int cycle = 0;
+  int acycle = 0;
 
-  bit finished;
+  bit finished = 1'b0;
 
   function automatic void fail(input string message);
     if (finished)
@@ -110,7 +110,7 @@ module mxu_tb;
   endfunction
 
   // clocks: s_axi_aclk rises with every second rising edge of clk
-  bit aclk_phase;
+  bit aclk_phase = 1'b0;
   initial begin
     real period;
     if ($value$plusargs("period_ns=%f", period))
@@ -132,8 +132,9 @@ module mxu_tb;
 
   // case data
   logic [127:0] case_lines [CASE_LINES];
-  int case_passes;
-  int case_act_start;
+  int case_passes = 0;
+  int case_act_start = 0;
+  bit case_pressure = 1'b0;
   int pass_mode [MAX_PASSES];
   int pass_source [MAX_PASSES];
   logic [31:0] pass_seed [MAX_PASSES];
@@ -144,8 +145,8 @@ module mxu_tb;
   logic [127:0] weights [MAX_PASSES][WORDS_PER_PASS];
   result_t expected [MAX_STEPS];
   logic [31:0] case_signature [MAX_PASSES];
-  int case_cycles;
-  int case_starved;
+  int case_cycles = 0;
+  int case_starved = 0;
   int case_fire [MAX_STEPS];
 
   function automatic void make_steps(input int pass);
@@ -217,6 +218,7 @@ module mxu_tb;
     end
     case_passes = int'(case_lines[0][15:0]);
     case_act_start = int'(case_lines[0][63:32]);
+    case_pressure = case_lines[0][64];
     for (int pass = 0; pass < case_passes; pass++) begin
       logic [127:0] line;
       logic [31:0] signature;
@@ -260,11 +262,11 @@ module mxu_tb;
   endtask
 
   // activation link driver
-  bit stop_links_at_reset;
-  int act_steps;
-  int act_sent;
-  int act_from;
-  int act_idle_pct;
+  bit stop_links_at_reset = 1'b0;
+  int act_steps = 0;
+  int act_sent = 0;
+  int act_from = 0;
+  int act_idle_pct = 0;
   always @(posedge clk) begin
     int sent;
     sent = act_sent;
@@ -290,12 +292,12 @@ module mxu_tb;
   end
 
   // weight link driver; with wgt_paced the case's start cycles and gaps apply
-  int wgt_words;
-  int wgt_sent;
-  int wgt_next;
-  int wgt_idle_pct;
-  int wgt_base;
-  bit wgt_paced;
+  int wgt_words = 0;
+  int wgt_sent = 0;
+  int wgt_next = 0;
+  int wgt_idle_pct = 0;
+  int wgt_base = 0;
+  bit wgt_paced = 1'b0;
   always @(posedge clk) begin
     int sent;
     sent = wgt_sent;
@@ -329,10 +331,24 @@ module mxu_tb;
     return a > b ? a : b;
   endfunction
 
-  // result ready: 0 high, 1 toggled every cycle, 2 random, 3 low, 4 changing phases
-  int res_mode;
-  int res_phase;
-  int res_phase_end;
+  // res_ready of the back-pressure case, as the model gives it
+  function automatic bit ready_pattern(input int case_cycle);
+    logic [31:0] hash;
+    hash = 32'(case_cycle) * 32'h9E37_79B1;
+    if (case_cycle < 0)
+      return 1'b1;
+    case ((case_cycle / 48) % 4)
+      0: return 1'b0;
+      1: return case_cycle % 2 == 1;
+      2: return 1'b1;
+      default: return hash[16];
+    endcase
+  endfunction
+
+  // result ready: 0 high, 1 toggled every cycle, 2 random, 3 low, 4 changing phases, 5 the case's pattern
+  int res_mode = 0;
+  int res_phase = 0;
+  int res_phase_end = 0;
   always @(posedge clk) begin
     int mode;
     mode = res_mode;
@@ -344,6 +360,7 @@ module mxu_tb;
       mode = res_phase;
     end
     case (mode)
+      5: res_ready <= ready_pattern(cycle + 1 - timing_base);
       0: res_ready <= 1'b1;
       1: res_ready <= !res_ready;
       2: res_ready <= random_below(2) == 0;
@@ -352,9 +369,9 @@ module mxu_tb;
   end
 
   // a reset pin that falls between two edges is seen at the next one
-  bit core_reset_mark;
-  bit control_reset_mark;
-  int axi_epoch;
+  bit core_reset_mark = 1'b0;
+  bit control_reset_mark = 1'b0;
+  int axi_epoch = 0;
   always @(negedge rst_n)
     core_reset_mark = 1'b1;
   always @(negedge s_axi_aresetn) begin
@@ -363,7 +380,7 @@ module mxu_tb;
   end
 
   // no handshake output is high while its reset pin is low
-  bit reset_checks_on;
+  bit reset_checks_on = 1'b0;
   always begin
     @(clk or rst_n or s_axi_aresetn);
     #0.001;
@@ -383,54 +400,54 @@ module mxu_tb;
   end
 
   // result scoreboard and the issue model, one cycle at a time
-  int stream_steps;
-  int res_count;
+  int stream_steps = 0;
+  int res_count = 0;
   int res_fire_cycle [MAX_STEPS];
-  logic [31:0] res_signature;
-  bit timing_exact;
-  int timing_base;
-  int timing_reported;
-  int mismatch_reported;
-  bit previous_valid;
-  bit previous_fire;
-  logic [383:0] previous_data;
+  logic [31:0] res_signature = '0;
+  bit timing_exact = 1'b0;
+  int timing_base = 0;
+  int timing_reported = 0;
+  int mismatch_reported = 0;
+  bit previous_valid = 1'b0;
+  bit previous_fire = 1'b0;
+  logic [383:0] previous_data = '0;
 
   localparam int LAG = 24;
-  bit obs_on;
-  bit obs_ready_check;
-  int obs_next;
+  bit obs_on = 1'b0;
+  bit obs_ready_check = 1'b0;
+  int obs_next = 0;
   bit log_act [64];
   bit log_wgt [64];
   bit log_act_ready [64];
   bit log_wgt_ready [64];
   int ob_inferred [MAX_STEPS];
-  int ob_inferred_count;
-  bit ob_input_full;
-  int ob_assembly;
-  bit ob_write_full;
-  int ob_write_loaded;
+  int ob_inferred_count = 0;
+  bit ob_input_full = 1'b0;
+  int ob_assembly = 0;
+  bit ob_write_full = 1'b0;
+  int ob_write_loaded = 0;
   int ob_store_time [MAX_STEPS];
-  int ob_written;
-  int ob_stored_before;
-  int ob_state;
-  int ob_load_word;
-  int ob_in_pass;
-  int ob_passes;
-  int ob_counter;
-  int ob_issued;
-  int ob_word_last;
-  bit ob_step_last;
-  bit ob_weight_full;
-  int ob_weight_cycle;
-  int ob_fill_half;
-  int ob_fill_count;
+  int ob_written = 0;
+  int ob_stored_before = 0;
+  int ob_state = 0;
+  int ob_load_word = 0;
+  int ob_in_pass = 0;
+  int ob_passes = 0;
+  int ob_counter = 0;
+  int ob_issued = 0;
+  int ob_word_last = 0;
+  bit ob_step_last = 1'b0;
+  bit ob_weight_full = 1'b0;
+  int ob_weight_cycle = 0;
+  int ob_fill_half = 0;
+  int ob_fill_count = 0;
   bit ob_half_full [2];
-  int ob_freed;
-  bit ob_act_ready;
-  bit ob_wgt_ready;
-  int ob_bubbles;
-  int ob_starved;
-  int ob_reported;
+  int ob_freed = 0;
+  bit ob_act_ready = 1'b0;
+  bit ob_wgt_ready = 1'b0;
+  int ob_bubbles = 0;
+  int ob_starved = 0;
+  int ob_reported = 0;
 
   localparam int OB_WAIT = 0;
   localparam int OB_LOAD = 1;
@@ -475,7 +492,7 @@ module mxu_tb;
       errors++;
   endfunction
 
-  // The issue cycle of each step is inferred from its result, which leaves the port
+  // the issue cycle of each step is inferred from its result, which leaves the port
   // w + 9 cycles after issue while res_ready is high. The fill, ring, weight link and
   // slots follow the specification from the observed transfers.
   function automatic void observe(input int c);
@@ -687,8 +704,8 @@ module mxu_tb;
   end
 
   // AXI4-Lite master
-  int bready_mode;
-  int rready_mode;
+  int bready_mode = 0;
+  int rready_mode = 0;
   always @(posedge s_axi_aclk) begin
     case (bready_mode)
       0: s_axi_bready <= 1'b1;
@@ -841,28 +858,28 @@ module mxu_tb;
   endtask
 
   // AXI4-Lite monitor: channel timing and the read/write register model
-  bit mw_address;
-  bit mw_data;
-  bit mw_response;
-  int mw_last;
-  logic [7:0] mw_addr;
-  logic [31:0] mw_wdata;
-  logic [3:0] mw_strb;
-  bit mr_address;
-  int mr_cycle;
-  logic [7:0] mr_addr;
-  logic [31:0] mr_expected;
-  bit mr_known;
-  logic [31:0] shadow_ctrl;
-  logic [31:0] shadow_scratch;
-  int axi_quiet_until;
-  bit previous_bvalid;
-  bit previous_bfire;
-  logic [1:0] previous_bresp;
-  bit previous_rvalid;
-  bit previous_rfire;
-  logic [33:0] previous_rword;
-  logic [31:0] last_read_data;
+  bit mw_address = 1'b0;
+  bit mw_data = 1'b0;
+  bit mw_response = 1'b0;
+  int mw_last = 0;
+  logic [7:0] mw_addr = '0;
+  logic [31:0] mw_wdata = '0;
+  logic [3:0] mw_strb = '0;
+  bit mr_address = 1'b0;
+  int mr_cycle = 0;
+  logic [7:0] mr_addr = '0;
+  logic [31:0] mr_expected = '0;
+  bit mr_known = 1'b0;
+  logic [31:0] shadow_ctrl = '0;
+  logic [31:0] shadow_scratch = '0;
+  int axi_quiet_until = 0;
+  bit previous_bvalid = 1'b0;
+  bit previous_bfire = 1'b0;
+  logic [1:0] previous_bresp = '0;
+  bit previous_rvalid = 1'b0;
+  bit previous_rfire = 1'b0;
+  logic [33:0] previous_rword = '0;
+  logic [31:0] last_read_data = '0;
 
   function automatic logic [31:0] merge_strobes(input logic [31:0] old, input logic [31:0] data, input logic [3:0] strobes);
     logic [31:0] value;
@@ -1111,6 +1128,10 @@ module mxu_tb;
     $display("FIGURE cycles %0d", last);
   endtask
 
+  task automatic report_figures_cycles();
+    $display("FIGURE cycles %0d", res_fire_cycle[res_count - 1] - timing_base + 1);
+  endtask
+
   task automatic check_starved(input string what);
     logic [31:0] value;
     if (ob_starved != case_starved)
@@ -1186,6 +1207,21 @@ module mxu_tb;
     report_figures();
     check_starved("passes");
     final_counters(case_passes, stream_steps, "passes");
+  endtask
+
+  // slots and queue at their limits: the model gives every result's cycle under a fixed res_ready pattern
+  task automatic run_pressure();
+    load_case("pressure");
+    power_on_reset(1'b0);
+    enable_engine(1'b1);
+    start_stream(case_passes, 1'b1, 8);
+    res_mode = 5;
+    timing_exact = 1'b1;
+    wait_results(stream_steps, case_cycles + 500, "pressure");
+    report_figures_cycles();
+    wait_clk(20);
+    final_counters(case_passes, stream_steps, "pressure");
+    expect_status(6'b000011, 6'b111111, "pressure drained");
   endtask
 
   task automatic run_traffic();
@@ -1373,6 +1409,8 @@ module mxu_tb;
     expect_register(REG_STARVED, 0, "after CLEAR with no pass running");
   endtask
 
+  localparam logic [7:0] COUNTERS [3] = '{REG_PASSES, REG_RESULTS, REG_STARVED};
+
   // core reset after each beat position of a step, mid weight stream, and on the result link
   task automatic run_reset_core();
     logic [31:0] value;
@@ -1417,17 +1455,22 @@ module mxu_tb;
     end
 
     // counters read while the core is in reset return zero
-    wait_results(STEPS_PER_PASS, 4000, "pass before the counter reads");
+    wait_results(2 * STEPS_PER_PASS, 6000, "passes before the counter reads");
     axi_read(REG_PASSES, value);
     if (value == 0)
       fail("PASSES zero after a pass");
+    axi_read(REG_STARVED, value);
+    if (value == 0)
+      fail("STARVED zero after a pass with a slow link");
     fork
-      core_reset(12, 0.4, 1);
+      core_reset(40, 0.4, 1);
       begin
         wait_clk(4);
-        axi_read(REG_PASSES, value);
-        if (value != 0)
-          fail($sformatf("PASSES read during a core reset returned %0d", value));
+        foreach (COUNTERS[i]) begin
+          axi_read(COUNTERS[i], value);
+          if (value != 0)
+            fail($sformatf("counter %h read during a core reset returned %0d", COUNTERS[i], value));
+        end
       end
     join
     expect_register(REG_RESULTS, 0, "after a core reset");
@@ -1575,7 +1618,7 @@ module mxu_tb;
   endtask
 
   // watchdog and dispatch
-  int limit_ns;
+  int limit_ns = 0;
   initial begin
     $timeformat(-9, 3, " ns", 0);
     if (!$value$plusargs("test=%s", test_name))
@@ -1584,7 +1627,7 @@ module mxu_tb;
       seed_value = 1;
     random_state = 32'h9E37_79B9 ^ (32'(seed_value) * 32'h85EB_CA6B);
     if (!$value$plusargs("limit_ns=%d", limit_ns))
-      limit_ns = 200000;
+      limit_ns = 40000;
     fork
       begin
         #(limit_ns * 1.0);
@@ -1597,6 +1640,7 @@ module mxu_tb;
       "zeros": run_zeros();
       "passes": run_passes();
       "traffic": run_traffic();
+      "pressure": run_pressure();
       "axi": run_axi();
       "reset_core": run_reset_core();
       "reset_ctrl": run_reset_ctrl();
