@@ -1,0 +1,52 @@
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build
+NUM_CORES = 8
+
+export NUM_CORES
+export STAGE_KEY := $(shell yosys -V) openroad $(shell openroad -version) cores $(NUM_CORES)
+
+.PHONY: all tile
+all: tile
+tile: mxu_tile-place mxu_tile-views
+
+# block settings
+config = flow/$(1)/config.mk
+setting = $(shell $(MAKE) -s --no-print-directory -f scripts/flow/print.mk CONFIG=$(call config,$(1)) VARIABLE=$(2))
+work = $(BUILD)/$(1)
+results = $(BUILD)/$(1)/results/asap7/$(1)/base
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(call config,$(1)) WORK_HOME=$(call work,$(1))
+stage = scripts/flow/stage $(call work,$(1))/$(2).stamp
+
+# mxu_tile
+TILE_RTL := $(call setting,mxu_tile,VERILOG_FILES)
+TILE_SDC := flow/mxu_tile/flow.sdc sdc/mxu_tile.func.sdc sdc/mxu_tile.shift.sdc
+TILE_SCAN := flow/mxu_tile/scan.tcl flow/common/scan.tcl
+TILE_REPORTS := flow/common/report.tcl flow/mxu_tile/report.tcl
+
+.PHONY: mxu_tile-synth mxu_tile-floorplan mxu_tile-place mxu_tile-views clean-mxu_tile
+
+mxu_tile-synth:
+	@$(call stage,mxu_tile,synth) $(call results,mxu_tile)/1_synth.odb \
+	    $(TILE_RTL) $(call config,mxu_tile) $(TILE_SDC) $(TILE_REPORTS) -- \
+	    sh -c '$(call orfs,mxu_tile) do-yosys-canonicalize do-yosys do-1_synth && \
+	        cp $(call results,mxu_tile)/1_2_yosys.v $(call work,mxu_tile)/synth.v && \
+	        $(call orfs,mxu_tile) run RUN_SCRIPT=flow/mxu_tile/report.tcl RUN_LOG_NAME_STEM=1_4_report \
+	            REPORT_STAGE=synth'
+
+mxu_tile-floorplan: mxu_tile-synth
+	@$(call stage,mxu_tile,floorplan) $(call results,mxu_tile)/2_floorplan.odb \
+	    $(call work,mxu_tile)/synth.stamp $(call config,mxu_tile) $(TILE_SDC) $(TILE_SCAN) \
+	    flow/mxu_tile/floorplan.tcl flow/mxu_tile/pins.tcl flow/mxu_tile/pdn.tcl -- \
+	    sh -c '$(call orfs,mxu_tile) run RUN_SCRIPT=flow/mxu_tile/floorplan.tcl RUN_LOG_NAME_STEM=2_0_outline && \
+	        $(call orfs,mxu_tile) do-floorplan'
+
+mxu_tile-place: mxu_tile-floorplan
+	@$(call stage,mxu_tile,place) $(call results,mxu_tile)/3_place.odb \
+	    $(call work,mxu_tile)/floorplan.stamp $(call config,mxu_tile) $(TILE_SCAN) $(TILE_REPORTS) -- \
+	    sh -c '$(call orfs,mxu_tile) do-place && \
+	        cp $(call results,mxu_tile)/3_place.odb $(call work,mxu_tile)/placed.odb && \
+	        $(call orfs,mxu_tile) run RUN_SCRIPT=flow/mxu_tile/report.tcl RUN_LOG_NAME_STEM=3_7_report \
+	            REPORT_STAGE=place'
+
+clean-mxu_tile:
+	rm -rf $(call work,mxu_tile)

@@ -1,0 +1,30 @@
+export DESIGN_NAME = mxu_tile
+export PLATFORM = asap7
+
+# synthesis
+export VERILOG_FILES ?= rtl/mxu_pkg.sv rtl/mxu_clock_gate.sv rtl/mxu_tile.sv
+export SDC_FILE = flow/mxu_tile/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+
+# DFFHQx4 has no scan twin. The platform sets this list after the design, so it is overridden here.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+export DONT_USE_CELLS
+
+# floorplan
+-include $(WORK_HOME)/outline.mk
+export FOOTPRINT_TCL = flow/mxu_tile/pins.tcl
+export POST_FLOORPLAN_TCL = flow/mxu_tile/scan.tcl
+export PDN_TCL = flow/mxu_tile/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export MIN_CLK_ROUTING_LAYER = M4
+
+# placement
+export POST_GLOBAL_PLACE_TCL = flow/mxu_tile/scan.tcl
+export PLACE_DENSITY = 0.65

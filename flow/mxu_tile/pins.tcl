@@ -1,0 +1,44 @@
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set micron [$block getDbUnitsPerMicron]
+set width [expr {double([$die xMax]) / $micron}]
+set height [expr {double([$die yMax]) / $micron}]
+
+proc bits {name low high} {
+    set names {}
+    for {set bit $low} {$bit <= $high} {incr bit} { lappend names "$name\[$bit\]" }
+    return $names
+}
+
+# west edge, south to north: one group a column with its partial sum and a byte of the weight word, and the
+# clock, reset, step, weight control and scan pins between columns 7 and 8
+set west {}
+for {set column 0} {$column < 16} {incr column} {
+    if {$column == 8} {
+        lappend west {*}[bits scan_in 0 0] {*}[bits scan_out 0 0] scan_en test_mode
+        lappend west step_start {*}[bits step_width 0 2] rst_n clk
+        lappend west wgt_write {*}[bits wgt_column 0 3] {*}[bits scan_in 1 1] {*}[bits scan_out 1 1]
+    }
+    lappend west {*}[bits psum [expr {20 * $column}] [expr {20 * $column + 19}]]
+    lappend west {*}[bits wgt_word [expr {8 * $column}] [expr {8 * $column + 7}]]
+}
+
+# M4 tracks lie at 12 nm plus a multiple of 48 nm
+proc on_track {y} {
+    expr {0.012 + 0.048 * round(($y - 0.012) / 0.048)}
+}
+
+set margin 1.0
+set pitch [expr {($height - 2 * $margin) / ([llength $west] - 1)}]
+set y $margin
+foreach pin $west {
+    place_pin -pin_name $pin -layer M4 -location [list 0 [on_track $y]] -force_to_die_boundary
+    set y [expr {$y + $pitch}]
+}
+
+# east edge: the activation word at the read pin pitch of the activation bank (288 nm from 60 nm), so that
+# each bit runs straight across the channel to the bank beside the tile
+for {set bit 0} {$bit < 128} {incr bit} {
+    set y [expr {0.060 + 0.288 * $bit}]
+    place_pin -pin_name "act_word\[$bit\]" -layer M4 -location [list $width $y] -force_to_die_boundary
+}

@@ -1,0 +1,4 @@
+include $(CONFIG)
+
+print:
+	@echo $($(VARIABLE))

@@ -1,0 +1,31 @@
+source /opt/signoff/sdc.tcl
+
+# clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# shift mode: the clock gates are held open so that every register shifts
+set_case_analysis 1 [get_ports test_mode]
+# shift mode: every scan flop takes its scan input
+set_case_analysis 1 [get_ports scan_en]
+
+# port drivers and loads
+# The timing views for the top are written without a driver, because the top's own cells drive these pins.
+if {![info exists ::ideal_port_drivers] || !$::ideal_port_drivers} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# tile ports, 60% of the shift cycle belongs to the top
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 6000 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set_output_delay {*}$outside -max 6000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
