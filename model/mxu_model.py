@@ -22,8 +22,6 @@ MODE_ONES = 2
 MODE_INVERT = 3
 MODE_FULL = 4
 MODE_EDGES = 5
-MODE_NAMES = {"random": MODE_RANDOM, "zero": MODE_ZERO, "ones": MODE_ONES,
-              "invert": MODE_INVERT, "full": MODE_FULL, "edges": MODE_EDGES}
 
 # case file layout, in 128-bit lines
 LINE_PASS = 1
@@ -159,16 +157,6 @@ def result_signature(results):
         for value in result:
             signature = ((signature * 0x01000193) ^ (value & 0xFFFFFF)) & 0xFFFFFFFF
     return signature
-
-
-def beat_of(activations, beat):
-    """A 256-bit activation beat as an integer."""
-    value = 0
-    for tile in range(TILES):
-        for k in range(4):
-            lane = 4 * beat + k
-            value |= activations[LANES * tile + lane] << (32 * tile + 8 * k)
-    return value
 
 
 def word_value(word):

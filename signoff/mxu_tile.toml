@@ -15,3 +15,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; functional mode holds scan_en and test_mode low"
+
+[[extra_bench]]
+top = "mxu_tile_tb"
+files = ["tb/mxu_tb_pkg.sv", "tb/mxu_tile_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]
