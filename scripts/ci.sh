@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# the landing checks; each step is counted, and the last line is the count
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "ci: $name"
+    if "$@" > "$out/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        echo "ci: $name FAILED in $((SECONDS - start)) s"
+        tail -n 30 "$out/$name.log"
+    fi
+}
+
+# a check that must fail on its bad input
+expect_failure() {
+    ! "$@"
+}
+
+step tile-function signoff run signoff/mxu_tile.toml --only lock,design,bench,mutants --out "$out/mxu_tile.function"
+step top-function signoff run signoff/mxu.toml --only lock,design,bench,mutants --out "$out/mxu.function"
+step tile-place make mxu_tile-place
+step tile-early signoff run signoff/mxu_tile.toml --early build/mxu_tile/placed.odb --out "$out/mxu_tile.early"
+step tile-floorplan openroad -python -exit -no_splash scripts/check_floorplan.py mxu_tile build/mxu_tile/placed.odb \
+    --floorplan build/mxu_tile/floorplan.odb --config flow/mxu_tile/config.mk
+step tile-floorplan-bad-input expect_failure openroad -python -exit -no_splash scripts/check_floorplan.py mxu_tile \
+    build/mxu_tile/placed.odb --floorplan build/mxu_tile/floorplan.odb --config tests/checks/tile_bad_config.mk
+step tile-slvt python3 scripts/slvt_share.py build/mxu_tile/placed.odb
+step top-synth make mxu-synth
+step top-early signoff run signoff/mxu.toml --early build/mxu/synth.v --out "$out/mxu.early"
+step top-reduction python3 scripts/reduction_stages.py build/mxu/synth.v --liberty build/mxu/lib/*.lib
+
+echo "ci: $passed passed, $failed failed"
+[[ $failed -eq 0 ]]
