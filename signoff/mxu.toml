@@ -16,3 +16,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; functional mode holds scan_en and test_mode low"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/mxu.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/mxu.shift.sdc"]

@@ -21,3 +21,28 @@ top = "mxu_tile_tb"
 files = ["tb/mxu_tb_pkg.sv", "tb/mxu_tile_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+seed=1", "+seed=2"]
+
+[[mode]]
+name = "func"
+sdc = ["sdc/mxu_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/mxu_tile.shift.sdc"]
+
+# the tile's own port budgets: 60% of each cycle belongs to the top
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
