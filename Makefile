@@ -48,5 +48,13 @@ mxu_tile-place: mxu_tile-floorplan
 	        $(call orfs,mxu_tile) run RUN_SCRIPT=flow/mxu_tile/report.tcl RUN_LOG_NAME_STEM=3_7_report \
 	            REPORT_STAGE=place'
 
+# one session a corner, so that each view keeps its own corner's delays
+mxu_tile-views: mxu_tile-place
+	@$(call stage,mxu_tile,views) $(call work,mxu_tile)/mxu_tile_fast.lib \
+	    $(call work,mxu_tile)/place.stamp sdc/mxu_tile.func.sdc flow/mxu_tile/views.tcl -- \
+	    sh -c 'for view in slow:WC typical:TC fast:BC; do \
+	        $(call orfs,mxu_tile) run RUN_SCRIPT=flow/mxu_tile/views.tcl RUN_LOG_NAME_STEM=views_$${view%:*} \
+	            VIEW=$${view%:*} CORNER=$${view#*:} || exit 1; done'
+
 clean-mxu_tile:
 	rm -rf $(call work,mxu_tile)

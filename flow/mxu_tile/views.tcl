@@ -1,0 +1,18 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+# The top's own cells drive the tile pins, so the view is written without a port driver.
+set ::ideal_port_drivers 1
+read_sdc sdc/mxu_tile.func.sdc
+# One view serves both of the top's modes, so the scan controls keep their arcs.
+unset_case_analysis [get_ports {test_mode scan_en}]
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set view $::env(VIEW)
+write_timing_model -library_name mxu_tile_$view $::env(WORK_HOME)/mxu_tile_$view.lib
+if {$view eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $::env(WORK_HOME)/mxu_tile.lef
+}
