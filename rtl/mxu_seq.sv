@@ -229,20 +229,30 @@ module mxu_seq
   // counters
   assign starve = idle & running & enable_sampled & slot_free & !stored_any;
 
-  always_ff @(posedge clk) begin
-    if (!reset_n | clear_edge) begin
-      passes  <= 32'd0;
-      results <= 32'd0;
-      starved <= 32'd0;
-    end else begin
-      if (word_issue & word_last)
-        passes <= passes + 32'd1;
-      if (result_leave)
-        results <= results + 32'd1;
-      if (starve)
-        starved <= starved + 32'd1;
-    end
-  end
+  mxu_counter u_passes (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .clear   (clear_edge),
+    .count   (word_issue & word_last),
+    .value   (passes)
+  );
+
+  // a result is counted in the cycle after it leaves, which keeps res_ready out of the counter
+  mxu_counter u_results (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .clear   (clear_edge),
+    .count   (slot_return),
+    .value   (results)
+  );
+
+  mxu_counter u_starved (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .clear   (clear_edge),
+    .count   (starve),
+    .value   (starved)
+  );
 
   // status levels
   assign slots_all_free = (free_slots == 4'(SLOTS)) | ((free_slots == 4'(SLOTS - 1)) & slot_return);
