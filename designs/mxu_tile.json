@@ -26,6 +26,7 @@
       "rtl/mxu_fill_slice.sv",
       "rtl/mxu_fill.sv",
       "rtl/mxu_width.sv",
+      "rtl/mxu_counter.sv",
       "rtl/mxu_seq.sv",
       "rtl/mxu_wload.sv",
       "rtl/mxu_reduce.sv",
