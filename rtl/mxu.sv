@@ -229,15 +229,16 @@ module mxu
     logic [127:0] write_word;
     logic [127:0] act_word;
 
-    // stage I1 copy of start and width next to the tile
-    always_ff @(posedge clk) begin
+    // Stage I1 copy of start and width, placed next to the tile. The keep attribute stops
+    // synthesis from merging the eight copies.
+    (* keep *) always_ff @(posedge clk) begin
       if (!core_reset_n)
         step_start_slot <= 1'b0;
       else
         step_start_slot <= step_start;
     end
 
-    always_ff @(posedge clk) begin
+    (* keep *) always_ff @(posedge clk) begin
       step_width_slot <= step_width;
     end
 
