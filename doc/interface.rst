@@ -111,7 +111,8 @@ Control registers
 
 The registers are 32 bits wide at word-aligned byte addresses. An access to an address of ``0x20`` or above gets
 ``SLVERR``; a read of it returns zero and a write changes nothing. Writes to read-only registers are ignored with
-``OKAY``. ``s_axi_wstrb`` selects the bytes written of ``CTRL`` and ``SCRATCH``. A ``COMMAND`` write acts when
+``OKAY``. Address bits 1:0 are ignored. ``s_axi_wstrb`` selects the bytes written of ``CTRL`` and ``SCRATCH``, and
+bits 31:1 of ``CTRL`` are reserved: they read zero and writes to them are ignored. A ``COMMAND`` write acts when
 ``s_axi_wstrb[0]`` is set.
 
 ========= =========== ====== ======= ==========================================================================
@@ -132,14 +133,15 @@ offset    name        access reset   description
 
 ``STATUS`` bits are levels read from core registers in the cycle in which the read is captured:
 
-* ``IDLE``: no step or weight word is anywhere between I0 and R4, the plane counter is zero, and ``res_valid`` is low.
+* ``IDLE``: nothing issues in the current cycle, no step is anywhere between I0 and R4, no weight word between I0
+  and W4, the plane counter is zero, and ``res_valid`` is low.
 * ``RING_EMPTY``: no step is stored. ``RING_FULL``: 256 steps are stored.
 * ``HALF0_FULL``, ``HALF1_FULL``: the half holds a complete pass that has not been loaded, or is being loaded.
-* ``LOADING``: a weight load is in progress.
+* ``LOADING``: a weight word is issued in this cycle (word 0 through the last word of a load).
 
 The counters are 32 bits and wrap. ``PASSES`` advances in the cycle in which the last word of a load is issued,
-``RESULTS`` in each cycle in which a result leaves the port, and ``STARVED`` in each link-starved cycle as defined in
-the specification. A core reset clears them.
+``RESULTS`` in the cycle after each cycle in which a result leaves the port, and ``STARVED`` in each link-starved cycle as defined in
+the specification. A core reset clears them. A counter event in the ``clk`` cycle in which ``CLEAR`` acts is not counted.
 
 AXI4-Lite timing
 ----------------
@@ -164,6 +166,9 @@ Reset
 
 While ``rst_n`` is low, ``act_ready``, ``wgt_ready`` and ``res_valid`` are low. While ``s_axi_aresetn`` is low,
 ``s_axi_awready``, ``s_axi_wready``, ``s_axi_bvalid``, ``s_axi_arready`` and ``s_axi_rvalid`` are low. Each stays
-low until the logic behind it is out of reset, two or three cycles after the pin rises. The minimum lengths and the
+low until the logic behind it is out of reset. ``act_ready``, ``wgt_ready``, ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` rise at the fourth rising edge of their own clock after the pin rises (two in the synchronizer,
+one in the reset register, one in the ready register). ``res_valid``, ``s_axi_bvalid`` and ``s_axi_rvalid`` stay low
+until a transfer produces them. The minimum lengths and the
 effect of each reset alone and together are given in the specification's section on resets. After a core reset the
 activation link restarts with beat 0 of a step and the weight link with word 0 of a pass.

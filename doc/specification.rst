@@ -267,7 +267,8 @@ and both pins carry the 100 MHz shift clock.
 
 Transfers between the clocks:
 
-* ``CTRL.ENABLE`` is sampled by a ``clk`` register in every cycle.
+* ``CTRL.ENABLE`` is sampled by a ``clk`` register in every cycle. The start and width of a step are registered
+  at the end of I0 in the center, at the end of I1 in a copy next to each tile, and at the end of I2 in the tile.
 * A ``COMMAND`` write sets a pulse register in the ``aclk`` domain for one ``aclk`` cycle, which ``clk`` sees on two
   edges. The core acts on its rising edge only, so each write acts once. Writes are at least three ``aclk`` cycles
   apart (write, response, idle), so two writes in a row give two pulses and act twice.
@@ -278,7 +279,8 @@ Clock gates
 
 Every group of registers with a common enable is clocked through ``mxu_clock_gate`` (an ``ICGx1`` cell): each
 tile column's weight flops, each tile's activation register, sum/carry register, accumulators and partial-sum
-register, each fill slice's assembly slots and write register, the capture registers, and each result queue entry.
+register, each fill slice's input register, assembly slots, activation OR and write register, the weight input
+register and the weight word register, the capture registers of each tile, and each result queue entry.
 The gate's test enable is ``test_mode``, so every register is clocked in ``shift``. None of these groups holds a
 register that a reset clears.
 
@@ -327,8 +329,8 @@ with ``ENABLE`` still set the engine starts the first load as soon as a half is 
 the link inputs must start a new step with beat 0 and a new weight pass with word 0.
 
 A control reset alone returns ``CTRL``, ``SCRATCH`` and the command pulse to their defaults and drops any AXI
-transaction in progress. The core keeps running until it samples ``ENABLE`` low one ``clk`` cycle later, and then
-stops at the next step boundary. Steps, weights and results already in the core are kept.
+transaction in progress. The core keeps running until it samples ``ENABLE`` low, as described below, and then stops at
+the next step boundary. Steps, weights and results already in the core are kept.
 
 Both resets together clear both sets of state.
 
@@ -337,8 +339,15 @@ Transfers between the clocks when a reset arrives:
 * A command whose pulse register is set before the control reset asserts acts; one written later is lost. A command
   whose pulse is high while the core is in reset is lost, because the core's edge detector follows the pulse during
   reset.
-* ``ENABLE`` reads zero in the core one ``clk`` cycle after a control reset asserts.
-* A read of a core counter that is captured while the core is in reset returns zero.
+* A control reset reaches the core through the control reset register, at the first rising edge of ``aclk``
+  after ``s_axi_aresetn`` falls, and the core reads ``ENABLE`` as zero from the next rising edge of ``clk``. A
+  step can therefore still issue up to two ``clk`` cycles after the cycle in which the pin falls. The
+  synchronizer output itself never feeds a ``clk`` register, because its asynchronous assertion could leave such a
+  register metastable.
+* A read of a core counter returns zero when it is captured from the second ``clk`` edge after ``rst_n`` falls to
+  the third ``clk`` edge after it rises.
+* A command whose pulse is set at the same ``aclk`` edge at which the control reset register captures the reset is
+  dropped.
 
 Modes
 -----
