@@ -409,6 +409,7 @@ module mxu_tb;
   int timing_reported = 0;
   int mismatch_reported = 0;
   bit previous_valid = 1'b0;
+  int core_edges_out = 0;
   bit previous_fire = 1'b0;
   logic [383:0] previous_data = '0;
 
@@ -680,11 +681,18 @@ module mxu_tb;
     log_act_ready[slot] = act_ready;
     log_wgt_ready[slot] = wgt_ready;
     if (in_reset) begin
+      core_edges_out = 0;
       res_count = 0;
       obs_on = 1'b0;
       previous_valid = 1'b0;
       previous_fire = 1'b0;
     end else begin
+      // act_ready and wgt_ready rise at the fourth edge after the pin
+      core_edges_out++;
+      if (core_edges_out <= 4 && (act_ready || wgt_ready))
+        fail($sformatf("act_ready or wgt_ready high before the fourth clk edge after rst_n rose (edge %0d)", core_edges_out));
+      if (core_edges_out == 5 && !(act_ready && wgt_ready))
+        fail("act_ready or wgt_ready low after the fourth clk edge after rst_n rose");
       if (previous_valid && !previous_fire) begin
         if (!res_valid)
           fail("res_valid withdrawn before its transfer");
@@ -872,7 +880,7 @@ module mxu_tb;
   bit mr_known = 1'b0;
   logic [31:0] shadow_ctrl = '0;
   logic [31:0] shadow_scratch = '0;
-  int axi_quiet_until = 0;
+  int axi_edges_out = 0;
   bit previous_bvalid = 1'b0;
   bit previous_bfire = 1'b0;
   logic [1:0] previous_bresp = '0;
@@ -904,9 +912,7 @@ module mxu_tb;
       mr_address = 1'b0;
       shadow_ctrl = '0;
       shadow_scratch = '0;
-      // the synchronizer releases on the second edge and the registers one edge later,
-      // so the readies rise at the fourth edge after the pin
-      axi_quiet_until = acycle + 5;
+      axi_edges_out = 0;
       previous_bvalid = 1'b0;
       previous_rvalid = 1'b0;
     end else begin
@@ -916,8 +922,11 @@ module mxu_tb;
       ar_fire = s_axi_arvalid && s_axi_arready;
       r_fire = s_axi_rvalid && s_axi_rready;
 
-      // ready rules
-      if (acycle >= axi_quiet_until) begin
+      // ready rules: after a reset the readies rise at the fourth edge after the pin
+      axi_edges_out++;
+      if (axi_edges_out <= 4 && (s_axi_awready || s_axi_wready || s_axi_arready))
+        fail($sformatf("AXI ready high before the fourth aclk edge after s_axi_aresetn rose (edge %0d)", axi_edges_out));
+      if (axi_edges_out > 4) begin
         if (!mw_address && !mw_data && !mw_response && !(s_axi_awready && s_axi_wready))
           fail("awready or wready low with no write in progress");
         if (!mr_address && !s_axi_arready)
@@ -951,7 +960,7 @@ module mxu_tb;
       // a read captured at the end of this cycle does not see a write made at the same edge
       if (mr_address && acycle == mr_cycle + 1) begin
         mr_known = 1'b1;
-        case (mr_addr)
+        case ({mr_addr[7:2], 2'b00})
           REG_CTRL: mr_expected = shadow_ctrl;
           REG_COMMAND: mr_expected = '0;
           REG_CONFIG: mr_expected = CONFIG_VALUE;
@@ -963,9 +972,9 @@ module mxu_tb;
         endcase
       end
       if (mw_response && acycle == mw_last + 1) begin
-        if (mw_addr == REG_CTRL)
-          shadow_ctrl = merge_strobes(shadow_ctrl, mw_wdata, mw_strb);
-        if (mw_addr == REG_SCRATCH)
+        if ({mw_addr[7:2], 2'b00} == REG_CTRL)
+          shadow_ctrl = {31'd0, mw_strb[0] ? mw_wdata[0] : shadow_ctrl[0]};
+        if ({mw_addr[7:2], 2'b00} == REG_SCRATCH)
           shadow_scratch = merge_strobes(shadow_scratch, mw_wdata, mw_strb);
       end
 
@@ -980,7 +989,7 @@ module mxu_tb;
         last_read_data = s_axi_rdata;
         if (s_axi_rresp != (mr_addr >= 8'h20 ? RESP_SLVERR : RESP_OKAY))
           fail($sformatf("read of %h: rresp %0d", mr_addr, s_axi_rresp));
-        if (mr_known && (mr_addr == REG_CTRL ? s_axi_rdata[0] !== mr_expected[0] : s_axi_rdata !== mr_expected))
+        if (mr_known && s_axi_rdata !== mr_expected)
           fail($sformatf("read of %h returned %h, expected %h", mr_addr, s_axi_rdata, mr_expected));
         mr_address = 1'b0;
       end
@@ -1298,6 +1307,17 @@ module mxu_tb;
     expect_status(6'b000011, 6'b111111, "after writes to read-only registers");
     expect_register(REG_PASSES, 0, "after a write");
 
+    // reserved CTRL bits and ignored address bits
+    axi_write(REG_CTRL, 32'hFFFF_FFFE);
+    expect_register(REG_CTRL, 0, "reserved CTRL bits");
+    axi_write(REG_CTRL | 8'h3, 32'hFFFF_FFFF, 4'h1);
+    expect_register(REG_CTRL | 8'h2, 1, "reserved CTRL bits");
+    axi_write(REG_CTRL | 8'h1, 32'h0);
+    axi_write(REG_SCRATCH | 8'h2, 32'h7E57_0A11);
+    expect_register(REG_SCRATCH | 8'h1, 32'h7E57_0A11, "address bits 1:0 ignored");
+    expect_register(REG_CONFIG | 8'h3, CONFIG_VALUE, "address bits 1:0 ignored");
+    expect_register(REG_SCRATCH, 32'h7E57_0A11, "address bits 1:0 ignored");
+
     // read and write of one register in one cycle, and one cycle apart
     for (int gap = 0; gap < 3; gap++) begin
       earlier = 32'h1111_0000 + gap;
@@ -1482,7 +1502,7 @@ module mxu_tb;
     logic [31:0] value;
     logic [1:0] response;
     bit done;
-    int fall_cycle;
+    int last_issue;
     int stop_count;
     load_case("reset");
     power_on_reset(1'b0);
@@ -1490,8 +1510,10 @@ module mxu_tb;
     enable_engine(1'b1);
     axi_write(REG_SCRATCH, 32'h1234_5678);
 
-    // the core stops at a step boundary once it samples ENABLE low, which is one cycle
-    // after the reset asserts; the reset falls in either half of an aclk cycle
+    // the control reset register captures the reset at the first aclk edge after the pin
+    // falls, and the core reads ENABLE as zero from the next clk edge, so the last step
+    // can issue in the clk cycle that begins at that aclk edge; the pin falls in either
+    // half of an aclk cycle
     start_stream(2, 1'b0, 1);
     for (int phase = 0; phase < 4; phase++) begin
       int first;
@@ -1502,15 +1524,16 @@ module mxu_tb;
         control_reset(2, 2.0 * half_period * (phase % 2) + 0.3 + 0.4 * (phase / 2));
         begin
           #(2.0 * half_period * (phase % 2) + 0.31 + 0.4 * (phase / 2));
-          fall_cycle = cycle;
+          @(posedge s_axi_aclk);
+          last_issue = cycle + 1;
         end
       join
       wait_clk(40);
       stop_count = res_count;
       for (int s = first; s < stop_count; s++)
-        if (res_fire_cycle[s] - widths[s] - RESULT_LATENCY > fall_cycle + 1)
-          fail($sformatf("step %0d issued %0d cycles after the cycle in which the control reset asserted", s,
-                         res_fire_cycle[s] - widths[s] - RESULT_LATENCY - fall_cycle));
+        if (res_fire_cycle[s] - widths[s] - RESULT_LATENCY > last_issue)
+          fail($sformatf("step %0d issued %0d cycles after the last cycle in which the control reset allows it", s,
+                         res_fire_cycle[s] - widths[s] - RESULT_LATENCY - last_issue));
       expect_register(REG_CTRL, 0, "after a control reset");
       expect_register(REG_SCRATCH, 0, "after a control reset");
       expect_register(REG_RESULTS, stop_count, "counters kept by a control reset");
