@@ -31,28 +31,28 @@ last column names the test or run that covers it. Test names are runs of the top
      - serious
      - A load starts only when its half is full and ``ENABLE`` is set. After a core reset the first load starts as
        soon as half 0 is full (specification, issue loop).
-     - ``links``: late weight stream; first pass after each reset in ``resets``
+     - ``passes``: late weight stream; ``reset_core`` and ``reset_both``: first pass after each reset
    * - R3
      - Handshake outputs stayed high for about three cycles after a reset pin fell, because the reset was purely
        synchronous. ``s_axi_rvalid`` stayed high 8 ns into ``s_axi_aresetn``.
      - serious
      - Reset synchronizers with asynchronous assertion gate every handshake output of their domain directly
        (specification, resets).
-     - ``handshake_reset``: each reset asserted in every cycle of a transfer on each link and AXI channel
+     - ``reset_core``, ``reset_ctrl`` and ``reset_both``: each reset asserted in every cycle of a transfer on each link and AXI channel, and every run checks that no valid or ready is high while its reset pin is low
    * - R4
      - A synchronous clear cannot reach registers behind a closed clock gate. A core reset after two beats left
        the beat count at two and shifted every later step by two beats.
      - serious
      - The fill control (beat count, held beats, write-register state) is on the free-running clock and is reset;
        the gated groups hold only data, which no reset clears (specification, clock gates).
-     - ``resets``: core reset after each beat position of a step, then a full pass checked
+     - ``reset_core``: core reset after each beat position of a step, then a full pass checked
    * - R5
      - A core reset left the weight link's word count, target half and half-full flags as they were, so a reset
        after 60 words wrote the restarted stream into the wrong places.
      - serious
      - A core reset clears the weight link's input register, word count, target half and half-full flags
        (specification, what each reset does).
-     - ``resets``: core reset in the middle of a weight stream, then two full passes checked
+     - ``reset_core``: core reset in the middle of a weight stream, then two full passes checked
    * - R6
      - Stage P (plane select, fan-out to 128 ANDs, 16-operand carry-save tree, resolved column sum) needed about
        990 ps at SS in LVT, and SLVT on every P cell would exceed the 25% cap.
@@ -94,7 +94,7 @@ last column names the test or run that covers it. Test names are runs of the top
      - serious
      - ``res_ready``, ``s_axi_bready`` and ``s_axi_rready`` act on their output registers in the cycle they arrive
        (interface, links and AXI4-Lite timing).
-     - ``links`` and ``axi``: ready held high across back-to-back beats and toggled every cycle
+     - ``traffic`` and ``pressure`` (``res_ready``), ``axi`` (``s_axi_bready``, ``s_axi_rready``): ready held high across back-to-back beats and toggled every cycle
    * - R12
      - Shift at 10 ns on both clocks needs the chip's divider bypassed in test, and a one-cycle ``aclk`` command is
        seen on two core edges.
@@ -106,7 +106,7 @@ last column names the test or run that covers it. Test names are runs of the top
        credit returns.
      - minor
      - The queue depth is derived from the slot round trip: 12 entries (specification, result slots).
-     - ``zeros`` with ``res_ready`` high at ``w = 1``: no bubble; ``links``: back-pressure, no result lost
+     - ``zeros`` with ``res_ready`` high at ``w = 1``: no bubble; ``pressure``: the queue and slots at their limits, every result's cycle checked
    * - R14
      - At FF, data to the tiles nearest the center arrives about 40 ps after launch against about 100 ps of tile
        clock latency, so about 140 tile inputs would need hold buffers.
@@ -119,7 +119,7 @@ last column names the test or run that covers it. Test names are runs of the top
      - minor
      - Load reads have priority and ``wgt_ready`` is low for the length of the load, apart from one held beat
        (specification, weight link).
-     - ``links``: weight beats offered throughout a load are held and accepted after it
+     - ``passes``: weight beats offered throughout a load are held and accepted after it
    * - R16
      - A step's first plane must load the accumulator; otherwise back-to-back ``w = 1`` steps carry the previous
        sum.
