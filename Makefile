@@ -21,9 +21,10 @@ stage = scripts/flow/stage $(call work,$(1))/$(2).stamp
 TILE_RTL := $(call setting,mxu_tile,VERILOG_FILES)
 TILE_SDC := flow/mxu_tile/flow.sdc sdc/mxu_tile.func.sdc sdc/mxu_tile.shift.sdc
 TILE_SCAN := flow/mxu_tile/scan.tcl flow/common/scan.tcl
-TILE_REPORTS := flow/common/report.tcl flow/mxu_tile/report.tcl
+TILE_REPORTS := flow/common/report.tcl flow/mxu_tile/report.tcl flow/mxu_tile/rc.tcl
 
-.PHONY: mxu_tile-synth mxu_tile-floorplan mxu_tile-place mxu_tile-views clean-mxu_tile
+.PHONY: mxu_tile-synth mxu_tile-floorplan mxu_tile-place mxu_tile-cts mxu_tile-route mxu_tile-finish mxu_tile-views
+.PHONY: clean-mxu_tile
 
 mxu_tile-synth:
 	@$(call stage,mxu_tile,synth) $(call results,mxu_tile)/1_synth.odb \
@@ -48,13 +49,33 @@ mxu_tile-place: mxu_tile-floorplan
 	        $(call orfs,mxu_tile) run RUN_SCRIPT=flow/mxu_tile/report.tcl RUN_LOG_NAME_STEM=3_7_report \
 	            REPORT_STAGE=place'
 
+mxu_tile-cts: mxu_tile-place
+	@$(call stage,mxu_tile,cts) $(call results,mxu_tile)/4_cts.odb \
+	    $(call work,mxu_tile)/place.stamp $(call config,mxu_tile) $(TILE_SDC) flow/mxu_tile/clock.tcl $(TILE_REPORTS) -- \
+	    sh -c '$(call orfs,mxu_tile) do-cts && \
+	        $(call orfs,mxu_tile) run RUN_SCRIPT=flow/mxu_tile/report.tcl RUN_LOG_NAME_STEM=4_2_report \
+	            REPORT_STAGE=cts'
+
+mxu_tile-route: mxu_tile-cts
+	@$(call stage,mxu_tile,route) $(call results,mxu_tile)/5_route.odb \
+	    $(call work,mxu_tile)/cts.stamp $(call config,mxu_tile) -- \
+	    $(call orfs,mxu_tile) do-route
+
+mxu_tile-finish: mxu_tile-route
+	@$(call stage,mxu_tile,finish) $(call work,mxu_tile)/final.gds \
+	    $(call work,mxu_tile)/route.stamp $(call config,mxu_tile) -- \
+	    sh -c '$(call orfs,mxu_tile) do-finish do-gds && \
+	        cp $(call results,mxu_tile)/6_final.odb $(call work,mxu_tile)/final.odb && \
+	        cp $(call results,mxu_tile)/6_final.gds $(call work,mxu_tile)/final.gds'
+
 # one session a corner, so that each view keeps its own corner's delays
 mxu_tile-views: mxu_tile-place
 	@$(call stage,mxu_tile,views) $(call work,mxu_tile)/mxu_tile_fast.lib \
-	    $(call work,mxu_tile)/place.stamp sdc/mxu_tile.func.sdc flow/mxu_tile/views.tcl -- \
+	    $(call work,mxu_tile)/place.stamp sdc/mxu_tile.func.sdc flow/mxu_tile/views.tcl flow/mxu_tile/rc.tcl -- \
 	    sh -c 'for view in slow:WC typical:TC fast:BC; do \
 	        $(call orfs,mxu_tile) run RUN_SCRIPT=flow/mxu_tile/views.tcl RUN_LOG_NAME_STEM=views_$${view%:*} \
 	            VIEW=$${view%:*} CORNER=$${view#*:} || exit 1; done'
 
 clean-mxu_tile:
 	rm -rf $(call work,mxu_tile)
+include flow/mxu/rules.mk

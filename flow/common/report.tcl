@@ -53,6 +53,12 @@ proc report_setup {} {
     report_line [format "violating ends   %d" [sta::endpoint_violation_count max]]
 }
 
+proc report_hold {} {
+    report_line [format "hold WNS         %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    report_line [format "hold TNS         %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+    report_line [format "hold violations  %d" [sta::endpoint_violation_count min]]
+}
+
 # worst setup slack from one group of registers to another, with the path
 proc report_stage {name from to} {
     set paths [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1]

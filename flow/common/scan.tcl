@@ -70,7 +70,7 @@ proc placed_centre {inst} {
 }
 
 # Flops in horizontal stripes, west to east in the first stripe and back in the next, starting at the stripe
-# nearest the scan input.
+# nearest start_y.
 proc serpentine {flops stripe start_y} {
     set rows {}
     foreach flop $flops {
@@ -88,6 +88,28 @@ proc serpentine {flops stripe start_y} {
         if {!$eastward} { set sorted [lreverse $sorted] }
         foreach entry $sorted { lappend chain [lindex $entry 1] }
         set eastward [expr {!$eastward}]
+    }
+    return $chain
+}
+
+# Flops on one clock net (a clock gate's group) stay together, so that neighbours in a chain sit on one branch
+# of the tree and see little skew. The groups follow one another by their mean height from start_y.
+proc chain_order {flops stripe start_y} {
+    set groups {}
+    foreach flop $flops {
+        dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set ranked {}
+    dict for {net members} $groups {
+        set total 0
+        foreach flop $members { incr total [lindex [placed_centre $flop] 1] }
+        lappend ranked [list [expr {abs($total / [llength $members] - $start_y)}] $net]
+    }
+    set chain {}
+    foreach entry [lsort -integer -index 0 $ranked] {
+        set part [serpentine [dict get $groups [lindex $entry 1]] $stripe $start_y]
+        lappend chain {*}$part
+        set start_y [lindex [placed_centre [lindex $part end]] 1]
     }
     return $chain
 }
@@ -167,7 +189,7 @@ proc stitch_scan_chains {chains {stripe_um 5.0} {avoid_last {}}} {
             foreach entry [lrange $flops $first $last] { lappend part [lindex $entry 1] }
 
             set pin_y [[[$block findBTerm $scan_in] getBBox] yCenter]
-            set order [serpentine $part $stripe $pin_y]
+            set order [chain_order $part $stripe $pin_y]
             foreach pattern $avoid_last {
                 if {[string match $pattern [[lindex $order end] getName]]} {
                     set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]

@@ -26,5 +26,16 @@ export MAX_ROUTING_LAYER = M5
 export MIN_CLK_ROUTING_LAYER = M4
 
 # placement
+export LAYER_PARASITICS_FILE = flow/mxu_tile/rc.tcl
 export POST_GLOBAL_PLACE_TCL = flow/mxu_tile/scan.tcl
 export PLACE_DENSITY = 0.65
+
+# clock tree
+# Repairs run at the slow and the fast corner together, so that hold is fixed where it binds.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export PRE_CTS_TCL = flow/mxu_tile/clock.tcl
+export POST_CTS_TCL = flow/mxu_tile/clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10

@@ -4,5 +4,6 @@ source sdc/mxu_tile.func.sdc
 # Sign-off holds them in each mode.
 unset_case_analysis [get_ports {test_mode scan_en}]
 
-# scan_en switches only between shift cycles of 10 ns, where the shift constraints time it.
-set_false_path -setup -from [get_ports scan_en]
+# scan_en switches only between shift cycles of 10 ns, where the shift constraints time it, and test_mode is
+# static in either mode.
+set_false_path -setup -from [get_ports {scan_en test_mode}]

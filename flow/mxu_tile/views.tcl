@@ -1,5 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+foreach library $::env(LIB_FILES) {
+    read_liberty $library
+}
 read_db $::env(RESULTS_DIR)/3_place.odb
 
 # The top's own cells drive the tile pins, so the view is written without a port driver.
@@ -8,7 +10,7 @@ read_sdc sdc/mxu_tile.func.sdc
 # One view serves both of the top's modes, so the scan controls keep their arcs.
 unset_case_analysis [get_ports {test_mode scan_en}]
 
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/mxu_tile/rc.tcl
 estimate_parasitics -placement
 
 set view $::env(VIEW)
