@@ -1,0 +1,48 @@
+export DESIGN_NAME = mxu
+export PLATFORM = asap7
+
+# hardened tile and SRAM views
+MXU_TILE_LEF ?= build/mxu_tile/mxu_tile.lef
+MXU_TILE_LIB ?= build/mxu_tile/mxu_tile_slow.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(MXU_TILE_LEF)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(MXU_TILE_LIB)
+
+# synthesis
+export VERILOG_FILES ?= rtl/mxu_pkg.sv rtl/mxu_clock_gate.sv rtl/mxu_reset_sync.sv rtl/mxu_sram.sv \
+    rtl/mxu_fill_slice.sv rtl/mxu_fill.sv rtl/mxu_width.sv rtl/mxu_counter.sv rtl/mxu_seq.sv rtl/mxu_wload.sv rtl/mxu_reduce.sv \
+    rtl/mxu_result.sv rtl/mxu_regs.sv rtl/mxu.sv
+export SDC_FILE = flow/mxu/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export SYNTH_HDL_FRONTEND = slang
+export CORNER = WC
+# The top's paths have margin without SLVT, which keeps it clear of the 25% cap and of SLVT leakage.
+export ASAP7_USE_VT = LVT RVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Every unit keeps its own module, so that the floorplan can find its cells by name.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# DFFHQx4 has no scan twin. The platform sets this list after the design, so it is overridden here.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+export DONT_USE_CELLS
+
+# floorplan
+-include $(WORK_HOME)/outline.mk
+export FOOTPRINT_TCL = flow/mxu/pins.tcl
+export POST_FLOORPLAN_TCL = flow/mxu/scan.tcl
+export MACRO_PLACEMENT_TCL = flow/mxu/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_PLACE_HALO = 1.08 1.08
+export PDN_TCL = flow/mxu/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export POST_GLOBAL_PLACE_TCL = flow/mxu/scan.tcl
+export GPL_TIMING_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = flow/mxu/scan_enable.tcl
+export PRE_RESIZE_TCL = flow/mxu/scan_enable.tcl
