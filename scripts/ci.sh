@@ -31,6 +31,10 @@ expect_failure() {
 step tile-function signoff run signoff/mxu_tile.toml --only lock,design,bench,mutants --out "$out/mxu_tile.function"
 step top-function signoff run signoff/mxu.toml --only lock,design,bench,mutants --out "$out/mxu.function"
 step tile-place make mxu_tile-place
+step tile-gate scripts/flow_gate.sh flow/mxu_tile/config.mk build/mxu_tile 3_place.odb 3_place.sdc \
+    sdc/mxu_tile.func.sdc sdc/mxu_tile.shift.sdc
+step tile-gate-bad-input expect_failure scripts/flow_gate.sh flow/mxu_tile/config.mk build/mxu_tile 3_place.odb \
+    3_place.sdc tests/checks/unmatched.sdc
 step tile-early signoff run signoff/mxu_tile.toml --early build/mxu_tile/placed.odb --out "$out/mxu_tile.early"
 step tile-floorplan openroad -python -exit -no_splash scripts/check_floorplan.py mxu_tile build/mxu_tile/placed.odb \
     --floorplan build/mxu_tile/floorplan.odb --config flow/mxu_tile/config.mk
