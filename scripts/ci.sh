@@ -43,7 +43,11 @@ step tile-floorplan-bad-input expect_failure openroad -python -exit -no_splash s
 step tile-slvt python3 scripts/slvt_share.py build/mxu_tile/placed.odb
 step top-synth make mxu-synth
 step top-early signoff run signoff/mxu.toml --early build/mxu/synth.v --out "$out/mxu.early"
-step top-reduction python3 scripts/reduction_stages.py build/mxu/synth.v --liberty build/mxu/lib/*.lib
+lib=$FLOW_HOME/platforms/asap7/lib/NLDM
+liberty=($lib/asap7sc7p5t_*_{LVT,RVT,SLVT}_SS_nldm_2*.lib* $lib/fakeram_256x128.lib build/mxu_tile/mxu_tile_slow.lib)
+step top-reduction python3 scripts/reduction_stages.py build/mxu/synth.v --liberty "${liberty[@]}"
+step top-reduction-bad-input expect_failure python3 scripts/reduction_stages.py tests/checks/deep_reduction.v \
+    --liberty "${liberty[@]}"
 
 echo "ci: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]

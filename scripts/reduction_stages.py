@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import gzip
 import json
 import os
 import subprocess
@@ -16,8 +17,16 @@ def fail(message):
 def load_netlist(netlist, top, liberty):
     with tempfile.TemporaryDirectory() as folder:
         out = os.path.join(folder, "net.json")
-        script = "".join(f"read_liberty -lib {path}; " for path in liberty)
-        script += f"read_verilog -noblackbox {netlist}; hierarchy -top {top}; write_json {out}"
+        plain = []
+        for path in liberty:
+            if path.endswith(".gz"):
+                copy = os.path.join(folder, os.path.basename(path)[:-3])
+                with gzip.open(path, "rb") as source, open(copy, "wb") as target:
+                    target.write(source.read())
+                path = copy
+            plain.append(path)
+        script = "".join(f"read_liberty -lib {path}; " for path in plain)
+        script += f"read_verilog -noblackbox {netlist}; hierarchy -top {top}; setattr -mod -unset keep_hierarchy; flatten; delete t:$scopeinfo; write_json {out}"
         result = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
         if result.returncode != 0:
             fail(f"yosys could not read {netlist}: {result.stderr.strip()[-400:]}")
