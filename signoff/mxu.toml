@@ -24,3 +24,9 @@ sdc = ["sdc/mxu.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["sdc/mxu.shift.sdc"]
+
+[[macro]]
+name = "mxu_tile"
+lef = "build/mxu_tile/mxu_tile.lef"
+gds = "build/mxu_tile/final.gds"
+lib = { slow = "build/mxu_tile/mxu_tile_slow.lib", typical = "build/mxu_tile/mxu_tile_typical.lib", fast = "build/mxu_tile/mxu_tile_fast.lib" }
