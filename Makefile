@@ -7,7 +7,7 @@ export STAGE_KEY := $(shell yosys -V) openroad $(shell openroad -version) cores 
 
 .PHONY: all tile
 all: tile
-tile: mxu_tile-place mxu_tile-views
+tile: mxu_tile-finish mxu_tile-views
 
 # block settings
 config = flow/$(1)/config.mk
@@ -79,3 +79,4 @@ mxu_tile-views: mxu_tile-place
 clean-mxu_tile:
 	rm -rf $(call work,mxu_tile)
 include flow/mxu/rules.mk
+include scripts/checks.mk

@@ -1,0 +1,39 @@
+# The project's own simulation checks. They read the databases and netlists that the flow targets leave under
+# build/ and never start the flow, so a missing input fails the check and names the target that builds it.
+CHECKS := $(BUILD)/checks
+
+# the furthest stage of a level that exists
+latest_db = $(firstword $(wildcard $(call work,$(1))/final.odb $(call results,$(1))/5_route.odb \
+    $(call results,$(1))/4_cts.odb $(call work,$(1))/placed.odb))
+
+CHECK_TILE_DB ?= $(call latest_db,mxu_tile)
+CHECK_TOP_DB ?= $(call latest_db,mxu)
+XRESET_TILE_NETLIST ?= $(call work,mxu_tile)/synth.v
+XRESET_TOP_NETLIST ?= $(call work,mxu)/synth.v
+
+.PHONY: check-scan-tile check-scan-top check-xreset check-selftest
+
+check-scan-tile:
+	@test -n "$(CHECK_TILE_DB)" || { echo "$@: FAIL no placed database of mxu_tile (make mxu_tile-place)"; exit 1; }
+	@python3 scripts/scan_shift/scan_shift.py mxu_tile $(CHECK_TILE_DB) --out $(CHECKS)/scan_mxu_tile --name $@
+
+check-scan-top:
+	@test -n "$(CHECK_TILE_DB)" || { echo "$@: FAIL no placed database of mxu_tile (make mxu_tile-place)"; exit 1; }
+	@test -n "$(CHECK_TOP_DB)" || { echo "$@: FAIL no placed database of mxu (make mxu-place)"; exit 1; }
+	@python3 scripts/scan_shift/scan_shift.py mxu $(CHECK_TOP_DB) --tile $(CHECK_TILE_DB) --out $(CHECKS)/scan_mxu \
+	    --name $@
+
+# Both netlists are required by default. Setting a netlist variable empty leaves that simulation out, and the
+# check then lists only what it ran.
+check-xreset:
+	@python3 scripts/reset_xcheck/xreset.py --out $(CHECKS)/xreset --name $@ \
+	    $(if $(XRESET_TILE_NETLIST),--tile-netlist $(XRESET_TILE_NETLIST)) \
+	    $(if $(XRESET_TOP_NETLIST),--top-netlist $(XRESET_TOP_NETLIST))
+
+# each bad input must make its check fail for the expected reason
+check-selftest:
+	@test -n "$(CHECK_TILE_DB)" || { echo "$@: FAIL no placed database of mxu_tile (make mxu_tile-place)"; exit 1; }
+	@failed=0; \
+	python3 tests/checks/scan_bad_netlist.py $(CHECK_TILE_DB) --out $(CHECKS)/selftest/scan || failed=1; \
+	tests/checks/xreset_bad_rtl.sh $(CHECKS)/selftest/xreset || failed=1; \
+	if [ $$failed -eq 0 ]; then echo "$@: PASS"; else echo "$@: FAIL a bad input was not refused as expected"; exit 1; fi
