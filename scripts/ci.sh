@@ -3,6 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 out=build/ci
 mkdir -p "$out"
 passed=0
@@ -28,8 +29,27 @@ expect_failure() {
     ! "$@"
 }
 
-step tile-function signoff run signoff/mxu_tile.toml --only lock,design,bench,mutants --out "$out/mxu_tile.function"
-step top-function signoff run signoff/mxu.toml --only lock,design,bench,mutants --out "$out/mxu.function"
+# the function runs go alongside the flow, four cores each
+background() {
+    local name=$1
+    shift
+    ( "$@" > "$out/$name.log" 2>&1; echo $? > "$out/$name.status" ) &
+}
+collect() {
+    local name=$1
+    wait
+    if [[ $(cat "$out/$name.status" 2>/dev/null) == 0 ]]; then
+        passed=$((passed + 1))
+        echo "ci: $name passed"
+    else
+        failed=$((failed + 1))
+        echo "ci: $name FAILED"
+        tail -n 30 "$out/$name.log"
+    fi
+}
+rm -f "$out"/*.status
+background tile-function signoff run signoff/mxu_tile.toml --only lock,design,bench,mutants -j 3 --out "$out/mxu_tile.function"
+background top-function signoff run signoff/mxu.toml --only lock,design,bench,mutants -j 4 --out "$out/mxu.function"
 step tile-place make mxu_tile-place
 step tile-gate scripts/flow_gate.sh flow/mxu_tile/config.mk build/mxu_tile 3_place.odb 3_place.sdc \
     sdc/mxu_tile.func.sdc sdc/mxu_tile.shift.sdc
@@ -48,6 +68,9 @@ liberty=($lib/asap7sc7p5t_*_{LVT,RVT,SLVT}_SS_nldm_2*.lib* $lib/fakeram_256x128.
 step top-reduction python3 scripts/reduction_stages.py build/mxu/synth.v --liberty "${liberty[@]}"
 step top-reduction-bad-input expect_failure python3 scripts/reduction_stages.py tests/checks/deep_reduction.v \
     --liberty "${liberty[@]}"
+
+collect tile-function
+collect top-function
 
 echo "ci: $passed passed, $failed failed"
 [[ $failed -eq 0 ]]
