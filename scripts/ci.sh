@@ -57,9 +57,9 @@ step tile-gate-bad-input expect_failure scripts/flow_gate.sh flow/mxu_tile/confi
     3_place.sdc tests/checks/unmatched.sdc
 step tile-early signoff run signoff/mxu_tile.toml --early build/mxu_tile/placed.odb --out "$out/mxu_tile.early"
 step tile-floorplan openroad -python -exit -no_splash scripts/check_floorplan.py mxu_tile build/mxu_tile/placed.odb \
-    --floorplan build/mxu_tile/floorplan.odb --config flow/mxu_tile/config.mk
+    --floorplan build/mxu_tile/results/asap7/mxu_tile/base/2_floorplan.odb --config flow/mxu_tile/config.mk
 step tile-floorplan-bad-input expect_failure openroad -python -exit -no_splash scripts/check_floorplan.py mxu_tile \
-    build/mxu_tile/placed.odb --floorplan build/mxu_tile/floorplan.odb --config tests/checks/tile_bad_config.mk
+    build/mxu_tile/placed.odb --floorplan build/mxu_tile/results/asap7/mxu_tile/base/2_floorplan.odb --config tests/checks/tile_bad_config.mk
 step tile-slvt python3 scripts/slvt_share.py build/mxu_tile/placed.odb
 step top-synth make mxu-synth
 step top-early signoff run signoff/mxu.toml --early build/mxu/synth.v --out "$out/mxu.early"
@@ -68,6 +68,10 @@ liberty=($lib/asap7sc7p5t_*_{LVT,RVT,SLVT}_SS_nldm_2*.lib* $lib/fakeram_256x128.
 step top-reduction python3 scripts/reduction_stages.py build/mxu/synth.v --liberty "${liberty[@]}"
 step top-reduction-bad-input expect_failure python3 scripts/reduction_stages.py tests/checks/deep_reduction.v \
     --liberty "${liberty[@]}"
+
+step scan-tile make --no-print-directory check-scan-tile
+step xreset make --no-print-directory check-xreset
+step checks-bad-inputs make --no-print-directory check-selftest
 
 collect tile-function
 collect top-function
