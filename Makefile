@@ -7,7 +7,7 @@ export STAGE_KEY := $(shell yosys -V) openroad $(shell openroad -version) cores 
 
 .PHONY: all tile
 all: tile
-tile: mxu_tile-place mxu_tile-views
+tile: mxu_tile-finish mxu_tile-views
 
 # block settings
 config = flow/$(1)/config.mk

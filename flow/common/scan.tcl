@@ -125,7 +125,8 @@ proc output_net {inst} {
 }
 
 # Drive a scan output port from the chain's last flop. The port is tied low in the RTL, possibly through a port
-# buffer, so the tie is cut where it enters the path and removed when it has nothing left to drive.
+# buffer, so the tie is cut where it enters the path and removed when it has nothing left to drive. A port without
+# a buffer gets one beside its pin, so that the flop's functional net never reaches the port directly.
 proc drive_scan_output {port net} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $port]
@@ -145,7 +146,23 @@ proc drive_scan_output {port net} {
         set tied [$sink getNet]
     }
     $sink disconnect
+
+    if {$sink eq $bterm} {
+        set name [regsub -all {[^A-Za-z0-9]+} $port _]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${name}_buffer]
+        set output [odb::dbNet_create $block ${name}_buffered]
+        [$buffer findITerm Y] connect $output
+        $bterm connect $output
+        set sink [$buffer findITerm A]
+        set pin [$bterm getBBox]
+        set core [$block getCoreArea]
+        set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+        set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    }
     $sink connect $net
+
     if {[$tied getITermCount] + [$tied getBTermCount] == 1} {
         odb::dbInst_destroy $cell
         odb::dbNet_destroy $tied
