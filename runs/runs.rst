@@ -1,0 +1,16 @@
+====
+Runs
+====
+
+One row for each run that decided something. Slack is at SS (0.63 V, 100 C) with 5% derates and 30 ps of setup
+uncertainty, from the flow's own reports. Placement figures use placement parasitics and ideal clocks, and rest on
+the SRAM's typical-only view (an estimate). Hold is reported from the clock tree on. Overflow is the global
+router's, DRC the detailed router's count. Area is standard-cell area without fill.
+
+=============================== ================= ========= ========= ========= ========== ===== =========== ==========================
+run                             stage reached     WNS (ps)  TNS (ps)  hold (ps) overflow   DRC   area (um2)  record
+=============================== ================= ========= ========= ========= ========== ===== =========== ==========================
+tile-r1 trial netlist           placement         +170.4    0         —         —          —     2,853       `tile-r1 <tile-r1.rst>`_
+top-r1 trial netlist            placement         −11.3     −11.3     —         —          —     7,702       `top-r1 <top-r1.rst>`_
+tile-r2 first full pass         GDS               +38.7     0         +0.9      0          0     see record  `tile-r2 <tile-r2.rst>`_
+=============================== ================= ========= ========= ========= ========== ===== =========== ==========================
