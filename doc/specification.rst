@@ -412,18 +412,26 @@ Tiles route signals on M1 to M5 with power pins on M5. The top routes signals on
 over the tiles. The 960 partial-sum wires over each innermost tile use M6. Buffers stand in the channels and bank
 columns, never over a tile.
 
-Sizes and margins (planned, replaced by the trial synthesis figures):
+Sizes and margins, from the trial synthesis and placement (runs tile-r1 and top-r1). Partition edges lie on a
+0.432 um grid (the site width and the M1, M3 and M5 pitches) and heights on 2.16 um (eight rows):
 
-====================== ================= ==========================================================================
-item                   size              derivation
-====================== ================= ==========================================================================
-tile                   38 x 126 um       2,800 um2 of placed cells at 58% utilization, 126 um tall for the pins
-channel                8 to 12 um        buffers and the routes that descend from the north band; limit 12 um
-bank column            about 17 um       the 16.72 um macro
-slot                   about 75 um       38 + 2 x 10 + 17
-center column          about 110 um      weight bank, issue loop, 2,560 capture flops, reduction, queue
-strip                  about 720 x 144   8 slots and the center; 144 um = tile height plus an 18 um north band
-====================== ================= ==========================================================================
+====================== ===================== ====================================================================
+item                   size                  derivation
+====================== ===================== ====================================================================
+tile                   42.336 x 125.280 um   core 40.608 x 123.120 um, sized so that the synthesized cells with
+                                             scan flops and 3% for repair buffers fill 58% of it
+channel                9.936 um              buffers and the routes that descend from the north band; limit 12 um
+bank column            17.280 um             the 16.72 um macro on the grid
+slot                   79.488 um             42.336 + 2 x 9.936 + 17.280
+north band             17.280 um             weight broadcast, step control and control registers over the row
+strip                  about 741 x 142.6 um  8 slots and the center column; 142.56 um = tile height plus the band
+center column          about 105 um          the strip less eight slots: weight bank, issue loop, 2,560 capture
+                                             flops, reduction and a 12-entry queue
+====================== ===================== ====================================================================
+
+Cell count and columns. At 16 columns the tile places at about 17,500 cells and the top at about 43,700, so the
+engine holds about 184,000 cells before the clock trees and hold buffers. The requirement asks for about 211,000
+and accepts 12 to 16 columns; 16 is the nearest, and ``COLUMNS`` stays at 16.
 
 Power
 -----
