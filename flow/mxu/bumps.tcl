@@ -37,8 +37,8 @@ foreach y $bump_rows {
 }
 
 set file [open $::env(WORK_HOME)/bumps.toml w]
-puts $file "# Assumed bump map of the top, written by flow/mxu/bumps.tcl from the floorplan: 16 um pads every 40 um in"
-puts $file "# two rows, VDD and VSS alternating, each pad fed at three points on every M9 strap of its net under it."
+puts $file "# Assumed bump map of the top, written by flow/mxu/bumps.tcl from the floorplan: 16 um pads at a 40 um pitch"
+puts $file "# in four rows, VDD and VSS alternating, each pad fed at three points on every M9 strap of its net under it."
 puts $file "\[power\]"
 foreach net {VDD VSS} {
     puts $file "sources.$net = \["

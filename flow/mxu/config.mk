@@ -9,8 +9,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(MXU_TILE
 
 # synthesis
 export VERILOG_FILES ?= rtl/mxu_pkg.sv rtl/mxu_clock_gate.sv rtl/mxu_reset_sync.sv rtl/mxu_sram.sv \
-    rtl/mxu_fill_slice.sv rtl/mxu_fill.sv rtl/mxu_width.sv rtl/mxu_counter.sv rtl/mxu_seq.sv rtl/mxu_wload.sv rtl/mxu_reduce.sv \
-    rtl/mxu_result.sv rtl/mxu_regs.sv rtl/mxu.sv
+    rtl/mxu_fill_slice.sv rtl/mxu_fill.sv rtl/mxu_width.sv rtl/mxu_counter.sv rtl/mxu_seq.sv rtl/mxu_wload.sv \
+    rtl/mxu_reduce.sv rtl/mxu_result.sv rtl/mxu_regs.sv rtl/mxu.sv
 export SDC_FILE = flow/mxu/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 export SYNTH_HDL_FRONTEND = slang
@@ -41,8 +41,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export POST_GLOBAL_PLACE_TCL = flow/mxu/scan.tcl
-export GPL_TIMING_DRIVEN = 1
 export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = flow/mxu/scan_enable.tcl
+export POST_GLOBAL_PLACE_TCL = flow/mxu/scan.tcl
 export PRE_RESIZE_TCL = flow/mxu/scan_enable.tcl
+export POST_DETAIL_PLACE_TCL = flow/mxu/connect.tcl

@@ -59,10 +59,14 @@ for {set t 0} {$t < 8} {incr t} {
 set weight_bank_x [expr {$grid * round(($middle - $bank_width / 2) / $grid)}]
 set weight_bank_y [expr {$height - $bank_height}]
 
-# Assumed bumps: 16 um pads every 40 um in two rows, at a quarter and three quarters of the height, with VDD and VSS
-# alternating along each row and between the rows. The M9 straps run under them, two of each net under every pad.
+# Assumed bumps: 16 um pads at a 40 um pitch in four rows, VDD and VSS alternating along each row and between the
+# rows, so that every pad's four nearest neighbours are of the other net. With two rows the mesh had to carry each
+# pad's current 40 um sideways on M8, and the cells' worst static drop was about twice that with four.
 set bump_pitch 40.0
 set bump_pad 16.0
 set bump_count [expr {int(($width - $bump_pad) / $bump_pitch) + 1}]
 set bump_first [expr {0.08 * round(($middle - ($bump_count - 1) * $bump_pitch / 2) / 0.08)}]
-set bump_rows [list [expr {$height / 4}] [expr {3 * $height / 4}]]
+set bump_rows {}
+for {set row 0} {$row < 4} {incr row} {
+    lappend bump_rows [expr {$height * (2 * $row + 1) / 8}]
+}

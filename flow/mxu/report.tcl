@@ -24,23 +24,17 @@ report_setup
 proc report_share {name direction pins} {
     set worst ""
     foreach end [find_timing_paths -through $pins -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
-        set path [$end path]
-        set end_arrival [$path arrival]
+        set end_arrival [[$end path] arrival]
+        set start [[$end path] start_path]
         if {$direction eq "in"} {
-            while {[$path start_path] ne "NULL"} {
-                set path [$path start_path]
-            }
             set share $end_arrival
             set margin [expr {600e-12 - $end_arrival}]
         } else {
-            while {![string match *u_tile/* [get_full_name [$path pin]]]} {
-                set path [$path start_path]
-            }
-            set share [expr {$end_arrival - [$path arrival]}]
+            set share [expr {$end_arrival - [$start arrival]}]
             set margin [expr {[$end data_required_time] - 400e-12 - $share}]
         }
         if {$worst eq "" || $margin < [lindex $worst 0]} {
-            set worst [list $margin $share [get_full_name [$path pin]] [get_full_name [$end pin]]]
+            set worst [list $margin $share [get_full_name [$start pin]] [get_full_name [$end pin]]]
         }
     }
     if {$worst eq ""} {

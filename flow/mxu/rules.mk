@@ -4,7 +4,8 @@ TOP_SDC := flow/mxu/flow.sdc sdc/mxu.func.sdc sdc/mxu.shift.sdc
 TOP_VIEWS := MXU_TILE_LEF=$(call work,mxu_tile)/mxu_tile.lef MXU_TILE_LIB=$(call work,mxu_tile)/mxu_tile_slow.lib
 TOP_FLOORPLAN := flow/mxu/geometry.tcl flow/mxu/outline.tcl flow/mxu/pins.tcl flow/mxu/macros.tcl flow/mxu/pdn.tcl \
     flow/mxu/bumps.tcl
-TOP_SCAN := flow/mxu/scan.tcl flow/mxu/scan_enable.tcl flow/common/scan.tcl
+TOP_SCAN := flow/mxu/scan.tcl flow/common/scan.tcl
+TOP_PLACE := flow/mxu/scan_enable.tcl flow/mxu/connect.tcl
 TOP_REPORTS := flow/common/report.tcl flow/mxu/report.tcl flow/mxu/picture.py
 top_orfs = $(call orfs,mxu) $(TOP_VIEWS)
 
@@ -31,7 +32,7 @@ mxu-floorplan: mxu-synth
 
 mxu-place: mxu-floorplan
 	@$(call stage,mxu,place) $(call results,mxu)/3_place.odb \
-	    $(call work,mxu)/floorplan.stamp $(call config,mxu) $(TOP_SCAN) $(TOP_REPORTS) -- \
+	    $(call work,mxu)/floorplan.stamp $(call config,mxu) $(TOP_SCAN) $(TOP_PLACE) $(TOP_REPORTS) -- \
 	    sh -c '$(top_orfs) do-place && \
 	        cp $(call results,mxu)/3_place.odb $(call work,mxu)/placed.odb && \
 	        $(top_orfs) run RUN_SCRIPT=flow/mxu/report.tcl RUN_LOG_NAME_STEM=3_7_report REPORT_STAGE=place'
