@@ -20,7 +20,7 @@ stage = scripts/flow/stage $(call work,$(1))/$(2).stamp
 # mxu_tile
 TILE_RTL := $(call setting,mxu_tile,VERILOG_FILES)
 TILE_SDC := flow/mxu_tile/flow.sdc sdc/mxu_tile.func.sdc sdc/mxu_tile.shift.sdc
-TILE_SCAN := flow/mxu_tile/scan.tcl flow/common/scan.tcl
+TILE_SCAN := flow/mxu_tile/scan.tcl flow/common/scan.tcl flow/common/connect.tcl
 TILE_REPORTS := flow/common/report.tcl flow/mxu_tile/report.tcl flow/mxu_tile/rc.tcl
 
 .PHONY: mxu_tile-synth mxu_tile-floorplan mxu_tile-place mxu_tile-cts mxu_tile-route mxu_tile-finish mxu_tile-views

@@ -8,6 +8,7 @@ if {![info exists ::clock_tree_built]} {
     repair_timing_helper
     detailed_placement
     check_placement -verbose
+    global_connect
     estimate_parasitics -placement
     report_clock_skew
     report_worst_slack -max

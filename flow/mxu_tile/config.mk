@@ -28,6 +28,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 # placement
 export LAYER_PARASITICS_FILE = flow/mxu_tile/rc.tcl
 export POST_GLOBAL_PLACE_TCL = flow/mxu_tile/scan.tcl
+export POST_DETAIL_PLACE_TCL = flow/common/connect.tcl
 export PLACE_DENSITY = 0.65
 
 # clock tree
@@ -39,3 +40,6 @@ export PRE_CTS_TCL = flow/mxu_tile/clock.tcl
 export POST_CTS_TCL = flow/mxu_tile/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
+
+# routing
+export POST_GLOBAL_ROUTE_TCL = flow/common/connect.tcl
