@@ -24,22 +24,4 @@ if {!$flops_placed} {
         {scan_in[22] scan_out[22] clk}
         {scan_in[23] scan_out[23] s_axi_aclk}
     }
-
-    # The port buffers are added before the chains exist, and none goes on an output that is still tied low, so
-    # each chain's last flop would drive its port and its own logic on one net. Each chain gets a port buffer
-    # beside its last flop, and repair buffers the wire to the pin later.
-    set block [ord::get_db_block]
-    set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-    for {set chain 16} {$chain < 24} {incr chain} {
-        set port [$block findBTerm "scan_out\[$chain\]"]
-        set chain_end [$port getNet]
-        set last [[$chain_end getFirstOutput] getInst]
-        set inst [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
-        set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
-        $port connect $port_net
-        [$inst findITerm A] connect $chain_end
-        [$inst findITerm Y] connect $port_net
-        $inst setLocation {*}[$last getLocation]
-        $inst setPlacementStatus PLACED
-    }
 }
