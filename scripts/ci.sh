@@ -52,7 +52,9 @@ background tile-function signoff run signoff/mxu_tile.toml --only lock,design,be
 background top-function signoff run signoff/mxu.toml --only lock,design,bench,mutants -j 4 --out "$out/mxu.function"
 step tile-place make mxu_tile-place
 step tile-gate scripts/flow_gate.sh flow/mxu_tile/config.mk build/mxu_tile 3_place.odb 3_place.sdc \
-    sdc/mxu_tile.func.sdc sdc/mxu_tile.shift.sdc
+    sdc/mxu_tile.func.sdc
+step tile-gate-shift env GATE_UNCONSTRAINED=0 scripts/flow_gate.sh flow/mxu_tile/config.mk build/mxu_tile \
+    3_place.odb 3_place.sdc sdc/mxu_tile.shift.sdc
 step tile-gate-bad-input expect_failure scripts/flow_gate.sh flow/mxu_tile/config.mk build/mxu_tile 3_place.odb \
     3_place.sdc tests/checks/unmatched.sdc
 step tile-early signoff run signoff/mxu_tile.toml --early build/mxu_tile/placed.odb --out "$out/mxu_tile.early"

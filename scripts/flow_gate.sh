@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# usage: flow_gate.sh CONFIG WORK_HOME DB SDC CONSTRAINT...
+# usage: flow_gate.sh CONFIG WORK_HOME DB SDC CONSTRAINT... (one mode's constraints a run)
+# GATE_UNCONSTRAINED=0 leaves out the search for unconstrained endpoints
 # the gate fails on any fault the Tcl side counts and on every warning of an unmatched or unconstrained object
 set -uo pipefail
 config=$1 work=$2 db=$3 sdc=$4
@@ -7,7 +8,7 @@ shift 4
 log=$work/flow_gate.log
 make --no-print-directory -f "${FLOW_HOME:-/opt/orfs/flow}/Makefile" DESIGN_CONFIG="$config" WORK_HOME="$work" \
     run RUN_SCRIPT=scripts/flow_gate.tcl RUN_LOG_NAME_STEM=flow_gate \
-    GATE_DB="$db" GATE_SDC="$sdc" GATE_CONSTRAINTS="$*" > "$log" 2>&1
+    GATE_DB="$db" GATE_SDC="$sdc" GATE_CONSTRAINTS="$*" GATE_UNCONSTRAINED="${GATE_UNCONSTRAINED:-1}" > "$log" 2>&1
 status=$?
 # only what follows the re-read of the constraints counts as theirs
 tail=$(sed -n '/^flow_gate: reading/,$p' "$log")

@@ -14,8 +14,12 @@ foreach sdc $::env(GATE_CONSTRAINTS) {
     }
 }
 
-# endpoints without a constraint
-check_setup -unconstrained_endpoints -verbose
+# Endpoints without a constraint. OpenSTA passes no clock edge through a clock gate whose test enable is held at 1,
+# so in the shift mode the gated flops read as unclocked; that mode is checked for unmatched names only, and
+# sign-off times its gated flops.
+if {$::env(GATE_UNCONSTRAINED)} {
+    check_setup -unconstrained_endpoints -verbose
+}
 
 # supply pins
 set open 0

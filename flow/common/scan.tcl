@@ -5,8 +5,8 @@ proc scan_twin {master} {
     return ""
 }
 
-# Each DFFHQN becomes the SDFH of the same drive. Both cells give QN as the sampled data in the kit's Liberty,
-# so the swap keeps the logic, and a chain carries its data unchanged from SI to QN.
+# Each DFFHQN becomes the SDFH of the same drive. Both cells give the inverse of the sampled input on QN in the
+# kit's Liberty, so the swap keeps the logic, and every stage of a chain inverts its scan data.
 proc replace_scan_flops {enable_port keep_pattern} {
     set block [ord::get_db_block]
     set enable [[$block findBTerm $enable_port] getNet]
