@@ -37,7 +37,7 @@ hold slack (FF)     >= 0            —               +2.4 ps
 IR drop             <= 1.0%         —               0.77% (5.4 mV)
 SLVT share          <= 25%          21.8%           19.7%
 placed cells        —               17,543          19,943
-utilization         58% at placement 57.7%          64.3% with the tree and hold buffers
+utilization         58% placed      57.7%           64.3% (tree, hold)
 router violations   0               —               0
 power (TT)          —               —               7.68 mW
 clock skew          —               —               33 ps, latency 266 ps at SS
