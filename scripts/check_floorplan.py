@@ -101,6 +101,22 @@ def clock_root(iterm):
     return None
 
 
+def follow(net, scan_out, depth=0):
+    """Scan inputs reached from a net through buffers and inverters, and whether the scan output port is reached."""
+    found = [it for it in net.getITerms() if it.getMTerm().getName() == "SI"]
+    ended = any(b.getName() == scan_out for b in net.getBTerms())
+    if depth < 8:
+        for it in net.getITerms():
+            master = it.getInst().getMaster().getName()
+            if it.isInputSignal() and master.startswith(("BUF", "INV", "HB")) and it.getInst().findITerm("Y"):
+                out = it.getInst().findITerm("Y").getNet()
+                if out is not None:
+                    more, end = follow(out, scan_out, depth + 1)
+                    found += more
+                    ended = ended or end
+    return found, ended
+
+
 def trace_chains(block, chains):
     """Follow each chain from its scan input port through SI/QN to its scan output port."""
     flops = [i for i in block.getInsts() if i.getMaster().getName().startswith("SDFH")]
@@ -115,15 +131,9 @@ def trace_chains(block, chains):
         clocks = set()
         ended = False
         for _ in range(len(flops) + 2):
-            nxt = [it for it in net.getITerms() if it.getMTerm().getName() == "SI"]
+            nxt, net_end = follow(net, scan_out)
             if not nxt:
-                ended = any(b.getName() == scan_out for b in net.getBTerms())
-                if not ended:
-                    # a port buffer may stand between the last flop and the port
-                    for it in net.getITerms():
-                        if it.isInputSignal() and it.getInst().findITerm("Y"):
-                            out = it.getInst().findITerm("Y").getNet()
-                            ended = ended or (out is not None and any(b.getName() == scan_out for b in out.getBTerms()))
+                ended = net_end
                 break
             if len(nxt) != 1:
                 check(False, f"chain {scan_in}: net {net.getName()} drives {len(nxt)} scan inputs")
@@ -262,7 +272,7 @@ def check_top(args, block):
         elif name.startswith("act_data"):
             bit = int(re.search(r"\[(\d+)\]", name).group(1))
             slot = bit // 32
-            bank = [b for b in act if f"[{slot}]" in b.getName()]
+            bank = [b for b in act if f"[{slot}]" in b.getName().replace("\\", "")]
             good = side == "north" and len(bank) == 1 and \
                 abs(place[0] - (bank[0].getBBox().xMin() + bank[0].getBBox().xMax()) // 2) < 40 * block.getDbUnitsPerMicron()
         else:
