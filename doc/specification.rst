@@ -421,12 +421,12 @@ item                   size                  derivation
 tile                   42.336 x 125.280 um   core 40.608 x 123.120 um, sized so that the synthesized cells with
                                              scan flops and 3% for repair buffers fill 58% of it
 channel                9.936 um              buffers and the routes that descend from the north band; limit 12 um
-bank column            17.280 um             the 16.72 um macro on the grid
-slot                   79.488 um             42.336 + 2 x 9.936 + 17.280
+bank column            16.848 um             the 16.72 um macro on the grid
+slot                   79.056 um             42.336 + 2 x 9.936 + 16.848
 north band             17.280 um             weight broadcast, step control and control registers over the row
-strip                  about 741 x 142.6 um  8 slots and the center column; 142.56 um = tile height plus the band
-center column          about 105 um          the strip less eight slots: weight bank, issue loop, 2,560 capture
-                                             flops, reduction and a 12-entry queue
+strip                  739.584 x 142.560 um  8 slots and the center column; 142.56 um = tile height plus the band
+center column          107.136 um            sized for its 6,132 um2 of cells at 45%: weight bank, issue loop,
+                                             2,560 capture flops, reduction and a 12-entry queue
 ====================== ===================== ====================================================================
 
 Cell count and columns. At 16 columns the tile places at about 17,500 cells and the top at about 43,700, so the
@@ -438,8 +438,11 @@ Power
 
 The grid is M1 and M2 rails, M5 straps, and an M8 and M9 mesh with via stacks down to the tiles' M5 pins and the
 SRAM pins. The static IR-drop limit of 3% per rail is shared: 1.0% inside the tile and 2.0% at the top, with 6 mW
-per SRAM. The top is fed from an assumed bump map of VDD and VSS bumps on the M9 straps, given as the power sources
-of the top's sign-off configuration.
+per SRAM. The M8 straps are 0.48 um wide and the M9 straps 1.6 um wide every 8 um. The top is fed from an assumed
+bump map: 16 um pads at a 40 um pitch in four rows, VDD and VSS alternating along each row and between rows, each
+pad fed at three points on every M9 strap of its net under it. The map is written from the floorplan and given as
+the power sources of the top's sign-off configuration. Two rows instead of four roughly doubled the estimated
+worst cell drop.
 
 Timing budgets
 --------------

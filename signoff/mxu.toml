@@ -1,4 +1,4 @@
-include = "signoff/mxu.limits.toml"
+include = ["signoff/mxu.limits.toml", "flow/mxu/bumps.toml"]
 design = "design.json"
 related_clocks = [["clk", "aclk"]]
 
