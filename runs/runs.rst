@@ -12,5 +12,6 @@ run                             stage reached     WNS (ps)  TNS (ps)  hold (ps) 
 =============================== ================= ========= ========= ========= ========== ===== =========== ==========================
 tile-r1 trial netlist           placement         +170.4    0         —         —          —     2,853       `tile-r1 <tile-r1.rst>`_
 top-r1 trial netlist            placement         −11.3     −11.3     —         —          —     7,702       `top-r1 <top-r1.rst>`_
-tile-r2 first full pass         GDS               +38.7     0         +0.9      0          0     see record  `tile-r2 <tile-r2.rst>`_
+tile-r2 first full pass         sign-off PASS     +33.9     0         +2.4      0          0     3,184       `tile-r2 <tile-r2.rst>`_
+top-r2 placement with repair    placement         −4.0      −4.0      —         about 52k  —     7,700       `top-r2 <top-r2.rst>`_
 =============================== ================= ========= ========= ========= ========== ===== =========== ==========================

@@ -5,9 +5,7 @@ top-r1: trial netlist
 The first synthesis and placement of ``mxu`` with the tile master placed eight times (the west four MY) from the
 tile's placed abstract and timing views (tile-r1), at 1.0 GHz (``make mxu-place``, commit 2280886).
 
-.. image:: img/top-placed.png
-
-The picture shows the tiles (blue) in one row along the south edge, each slot's activation bank (tan) at the south
+The layout picture is in top-r2, whose floorplan is the same. It shows the tiles (blue) in one row along the south edge, each slot's activation bank (tan) at the south
 end of its column with the fill slice (green) above it, the control registers (purple) at the west end of the north
 band, and the center column (orange) with the weight bank at its north edge.
 

@@ -46,4 +46,4 @@ export GPL_TIMING_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = flow/mxu/scan_enable.tcl
 export POST_GLOBAL_PLACE_TCL = flow/mxu/scan.tcl
 export PRE_RESIZE_TCL = flow/mxu/scan_enable.tcl
-export POST_DETAIL_PLACE_TCL = flow/mxu/connect.tcl
+export POST_DETAIL_PLACE_TCL = flow/mxu/post_place.tcl

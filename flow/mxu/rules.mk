@@ -5,7 +5,7 @@ TOP_VIEWS := MXU_TILE_LEF=$(call work,mxu_tile)/mxu_tile.lef MXU_TILE_LIB=$(call
 TOP_FLOORPLAN := flow/mxu/geometry.tcl flow/mxu/outline.tcl flow/mxu/pins.tcl flow/mxu/macros.tcl flow/mxu/pdn.tcl \
     flow/mxu/bumps.tcl
 TOP_SCAN := flow/mxu/scan.tcl flow/common/scan.tcl
-TOP_PLACE := flow/mxu/scan_enable.tcl flow/mxu/connect.tcl
+TOP_PLACE := flow/mxu/scan_enable.tcl flow/mxu/post_place.tcl
 TOP_REPORTS := flow/common/report.tcl flow/mxu/report.tcl flow/mxu/picture.py
 top_orfs = $(call orfs,mxu) $(TOP_VIEWS)
 

@@ -8,7 +8,7 @@ the fill and issue logic, the reduction tree and AXI4-Lite control registers.
 
 ![The top placed: eight tiles (blue) along the south edge, each slot's activation bank (tan) with its fill slice (green) above, the center column (orange) with the weight bank at its north edge](runs/img/top-placed.png)
 
-The top as placed in run top-r1 (741 x 142.6 um).
+The top as placed in run top-r2 (739.6 x 142.6 um).
 
 The function, pipeline, clocks, resets, floorplan and budgets are in [the specification](doc/specification.rst),
 the ports and registers in [the interface specification](doc/interface.rst), and the review of the plan in
@@ -17,15 +17,17 @@ the ports and registers in [the interface specification](doc/interface.rst), and
 ## Status
 
 The design is **not signed off**. `mxu_tile` passes its whole sign-off run (SIGNOFF PASS, run tile-r2). The top
-`mxu` is synthesized and placed with the tile master placed eight times (run top-r1); its clock tree, routing, GDS and
-whole sign-off run are open, and so are the flat timing across the hierarchy and the top's IR drop. Each open item
+`mxu` is synthesized and placed with the tile master placed eight times (run top-r2); its clock tree, routing, GDS and
+whole sign-off run are open, and so are the flat timing across the hierarchy and the top's IR drop. A trial
+global route of the placed top overflows on M6 over the inner tiles, and the top's estimated static drop (about
+23 mV) is over its 14 mV share (run top-r2). Each open item
 stands in [signoff/pending](signoff/pending). The RTL is not frozen yet.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | tile +33.9 ps signed off; top -11.3 ps at placement | tile-r2, top-r1 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | tile +33.9 ps signed off; top -4.0 ps at placement | tile-r2, top-r2 |
 | hold at FF, 10 ps uncertainty | hold slack >= 0 | tile +2.4 ps signed off; top not yet routed | tile-r2 |
 | `aclk` 500 MHz, synchronous | setup slack >= 0 | top +68.6 ps at placement | top-r1 |
 | modes `func` and `shift` (100 MHz) | both timed | tile: both pass sign-off | tile-r2 |
@@ -33,8 +35,8 @@ stands in [signoff/pending](signoff/pending). The RTL is not frozen yet.
 | reduction latency | <= 5 cycles | 4 register stages | `scripts/reduction_stages.py` |
 | issue bubbles | 0 | 0 (workload run, 4,797 cycles) | bench |
 | tile utilization | 58% | 57.7% placed | tile-r1 |
-| channels between partitions | <= 12 um | 9.94 and 10.06 um | top-r1, `scripts/check_floorplan.py` |
-| outline | about 5:1 | 741 x 142.6 um (5.2:1) | top-r1 |
+| channels between partitions | <= 12 um | 9.94 and 10.06 um | top-r2, `scripts/check_floorplan.py` |
+| outline | about 5:1 | 739.6 x 142.6 um (5.2:1) | top-r2 |
 | SLVT share | <= 25% at each level | tile 19.7%, top 0% | tile-r2, top-r1 |
 | static IR drop | 3% per rail: 1.0% tile, 2.0% top | tile 0.77%; top not yet run | tile-r2 |
 | layers | tile M1-M5, top M1-M7, M8-M9 power | tile routed on M2-M5 | tile-r2 |
