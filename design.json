@@ -63,7 +63,9 @@
       "+test=axi",
       "+test=reset_core",
       "+test=reset_ctrl",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=capture",
+      "+test=reset_release"
     ]
   },
   "spec": "doc/specification.rst",

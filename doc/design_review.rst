@@ -126,3 +126,25 @@ last column names the test or run that covers it. Test names are runs of the top
      - minor
      - The first plane loads ``acc`` with the column sum (specification, bit-serial tile).
      - ``passes``: back-to-back ``w = 1`` steps with nonzero planes
+   * - R17
+     - With the clock gates' test enable on ``test_mode``, every gate stayed open in capture cycles as well as in
+       shift. A stuck-at-0 enable, such as that of one column's weight flops in one tile, then changed no captured
+       value, so no scan pattern could find it, although that column never loaded weights in function. The same
+       held for every gate and for the decode that drives only gate enables.
+     - serious
+     - The gates' test enable is ``scan_en`` in both levels, so they are open while the chains shift and follow
+       their enables in capture (specification, clock gates and modes).
+     - ``make check-capture-fault``: a good tile and one with that enable stuck at 0, both in capture, whose
+       column 5 partial sums must differ; top ``capture``: the workload with ``test_mode = 1`` and ``scan_en = 0`` against the
+       model
+   * - R18
+     - A port gated only by the synchronizer output opens one edge before the reset register releases the logic
+       behind it. A ready register that reset set high would then accept a beat or an AXI write that the logic
+       still in reset drops, misaligning every later step or leaving the write without a response.
+     - serious
+     - Every ready and valid register behind the gate is cleared by the reset tree and rises one edge after the
+       last stage serving its logic, so the readies rise at the fourth edge of their clock after the pin rises
+       (specification, resets). The design already did so, and the rule is now stated.
+     - ``reset_release``: valid held high on every link and AXI channel across each reset's release at the
+       minimum length, alone and together, with the edge of the first transfer, the single AXI response and the
+       whole workload checked against the model

@@ -45,8 +45,8 @@ port                  dir   width   description
 ``s_axi_rready``      in    1       read data ready
 ``s_axi_rdata``       out   32      read data
 ``s_axi_rresp``       out   2       read response, ``OKAY`` (0) or ``SLVERR`` (2)
-``scan_en``           in    1       scan shift enable, 0 in functional mode
-``test_mode``         in    1       test mode: clock gates open, reset synchronizers bypassed; 0 in functional mode
+``scan_en``           in    1       scan shift enable, also holds every clock gate open; 0 in functional mode
+``test_mode``         in    1       test mode: reset synchronizers bypassed; 0 in functional mode
 ``scan_in``           in    24      scan chain inputs
 ``scan_out``          out   24      scan chain outputs
 ===================== ===== ======= =============================================================================

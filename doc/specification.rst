@@ -281,7 +281,9 @@ Every group of registers with a common enable is clocked through ``mxu_clock_gat
 tile column's weight flops, each tile's activation register, sum/carry register, accumulators and partial-sum
 register, each fill slice's input register, assembly slots, activation OR and write register, the weight input
 register and the weight word register, the capture registers of each tile, and each result queue entry.
-The gate's test enable is ``test_mode``, so every register is clocked in ``shift``. None of these groups holds a
+The gate's test enable is ``scan_en``. Every gate is therefore open while the chains shift, and in a capture cycle
+(``test_mode = 1``, ``scan_en = 0``) each gate follows its functional enable, so that a fault on an enable or on the
+decode that drives it changes the captured state and is seen at the scan outputs. None of these groups holds a
 register that a reset clears.
 
 Resets
@@ -299,6 +301,15 @@ reset pin is low. The rest of the logic is reset synchronously. The core's tree 
 and one more inside each tile, so the deepest core register is cleared at the third rising edge of ``clk`` after
 ``rst_n`` falls. The control registers are reset by the synchronizer output through one register stage, and are
 cleared at the second rising edge of ``aclk``.
+
+The gate only closes the ports at once. Each ready and valid register behind it is itself cleared by the reset
+tree and is set again no earlier than one edge after the last tree stage that serves its logic has released: the
+readies rise at the fourth rising edge of their own clock after the pin rises (two synchronizer stages, the reset
+register, the ready register), when the fill control, the weight link and the AXI slave are already out of reset,
+and ``res_valid``, ``s_axi_bvalid`` and ``s_axi_rvalid`` stay low until a result or a response exists. A tile leaves
+reset one ``clk`` edge after the top's reset register, at the fourth edge. The earliest weight word or step start
+that can reach a tile after a core reset follows an accepted beat by several stages, so it arrives long after that
+edge. In ``test_mode`` the synchronizers are bypassed, and the readies rise at the second edge instead.
 
 Datapath flops (weights, activation words, accumulators, partial sums, bank words, capture and reduction registers,
 queue entries) have no reset.
@@ -353,7 +364,8 @@ Modes
 -----
 
 ``func`` is the functional mode (``test_mode = 0``, ``scan_en = 0``). ``shift`` is scan shift at 10 ns on both
-clocks (``test_mode = 1``, ``scan_en = 1``). Full scan replaces every flop but the reset synchronizers with an
+clocks (``test_mode = 1``, ``scan_en = 1``). A capture cycle between shifts has ``test_mode = 1`` and
+``scan_en = 0``, and the logic then behaves as in ``func`` apart from the bypassed reset synchronizers. Full scan replaces every flop but the reset synchronizers with an
 ``SDFH`` flop. Chains stay inside one clock domain and one level. Each tile has two chains (``scan_in[1:0]`` to
 ``scan_out[1:0]``), joined in the top to ``scan_in[2t+1:2t]`` and ``scan_out[2t+1:2t]`` for tile ``t``. The top's
 ``clk`` registers form chains 16 to 22 and its ``aclk`` registers chain 23.

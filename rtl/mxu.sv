@@ -192,7 +192,7 @@ module mxu
   mxu_wload u_wload (
     .clk             (clk),
     .reset_n         (core_reset_n),
-    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .wgt_valid       (wgt_valid),
     .wgt_ready       (wload_ready),
     .wgt_data        (wgt_data),
@@ -244,7 +244,7 @@ module mxu
 
     mxu_fill_slice u_fill_slice (
       .clk        (clk),
-      .test_mode  (test_mode),
+      .scan_en    (scan_en),
       .act_data   (act_data[32*t +: 32]),
       .input_load (fill_ready),
       .slot_load  (slot_load),
@@ -273,7 +273,6 @@ module mxu
       .wgt_word    (tile_word),
       .psum        (psum[t*TILE_PSUM +: TILE_PSUM]),
       .scan_en     (scan_en),
-      .test_mode   (test_mode),
       .scan_in     (scan_in[SCAN_TILE*t +: SCAN_TILE]),
       .scan_out    (scan_out[SCAN_TILE*t +: SCAN_TILE])
     );
@@ -286,7 +285,7 @@ module mxu
   mxu_reduce u_reduce (
     .clk       (clk),
     .reset_n   (core_reset_n),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .capture   (capture),
     .psum      (psum),
     .sum_valid (sum_valid),
@@ -298,7 +297,7 @@ module mxu
   ) u_result (
     .clk       (clk),
     .reset_n   (core_reset_n),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .sum_valid (sum_valid),
     .sum_data  (sum_data),
     .res_ready (res_ready),

@@ -1,6 +1,6 @@
 module mxu_fill_slice (
   input  logic         clk,
-  input  logic         test_mode,
+  input  logic         scan_en,
   input  logic [31:0]  act_data,
   input  logic         input_load,
   input  logic [3:0]   slot_load,
@@ -21,7 +21,7 @@ module mxu_fill_slice (
   mxu_clock_gate u_input_gate (
     .clk         (clk),
     .enable      (input_load),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (input_clk)
   );
 
@@ -37,7 +37,7 @@ module mxu_fill_slice (
     mxu_clock_gate u_slot_gate (
       .clk         (clk),
       .enable      (slot_load[b]),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (slot_clk)
     );
 
@@ -54,7 +54,7 @@ module mxu_fill_slice (
   mxu_clock_gate u_or_gate (
     .clk         (clk),
     .enable      (|slot_load),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (or_clk)
   );
 
@@ -69,7 +69,7 @@ module mxu_fill_slice (
   mxu_clock_gate u_write_gate (
     .clk         (clk),
     .enable      (write_load),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (write_clk)
   );
 

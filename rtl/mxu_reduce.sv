@@ -3,7 +3,7 @@ module mxu_reduce
 (
   input  logic                                clk,
   input  logic                                reset_n,
-  input  logic                                test_mode,
+  input  logic                                scan_en,
   input  logic                                capture,
   input  logic [TILES*COLUMNS*PSUM_BITS-1:0]  psum,
   output logic                                sum_valid,
@@ -42,7 +42,7 @@ module mxu_reduce
     mxu_clock_gate u_capture_gate (
       .clk         (clk),
       .enable      (capture),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (capture_clk)
     );
 

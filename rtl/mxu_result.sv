@@ -5,7 +5,7 @@ module mxu_result
 ) (
   input  logic                     clk,
   input  logic                     reset_n,
-  input  logic                     test_mode,
+  input  logic                     scan_en,
   input  logic                     sum_valid,
   input  logic [16*SUM_BITS-1:0]   sum_data,
   input  logic                     res_ready,
@@ -43,7 +43,7 @@ module mxu_result
     mxu_clock_gate u_entry_gate (
       .clk         (clk),
       .enable      (sum_valid & (write_index == INDEX_BITS'(i))),
-      .test_enable (test_mode),
+      .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
 
@@ -74,7 +74,7 @@ module mxu_result
   mxu_clock_gate u_head_gate (
     .clk         (clk),
     .enable      (advance & (waiting_any | sum_valid)),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
 

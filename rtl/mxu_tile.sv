@@ -11,7 +11,6 @@ module mxu_tile
   input  logic [LANES*WGT_BITS-1:0]    wgt_word,
   output logic [COLUMNS*PSUM_BITS-1:0] psum,
   input  logic                         scan_en,
-  input  logic                         test_mode,
   input  logic [SCAN_TILE-1:0]         scan_in,
   output logic [SCAN_TILE-1:0]         scan_out
 );
@@ -66,7 +65,7 @@ module mxu_tile
   mxu_clock_gate u_act_gate (
     .clk(clk),
     .enable(step_start),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk(act_clk)
   );
 
@@ -138,7 +137,7 @@ module mxu_tile
   mxu_clock_gate u_sum_gate (
     .clk(clk),
     .enable(plane_valid),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk(sum_clk)
   );
 
@@ -176,7 +175,7 @@ module mxu_tile
   mxu_clock_gate u_acc_gate (
     .clk(clk),
     .enable(valid_p),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk(acc_clk)
   );
 
@@ -184,7 +183,7 @@ module mxu_tile
   mxu_clock_gate u_psum_gate (
     .clk(clk),
     .enable(last_p),
-    .test_enable(test_mode),
+    .test_enable(scan_en),
     .gated_clk(psum_clk)
   );
 
@@ -212,7 +211,7 @@ module mxu_tile
     mxu_clock_gate u_weight_gate (
       .clk(clk),
       .enable(wgt_write_q && wgt_column_q == 4'(column)),
-      .test_enable(test_mode),
+      .test_enable(scan_en),
       .gated_clk(weight_clk)
     );
 

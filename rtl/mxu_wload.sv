@@ -3,7 +3,7 @@ module mxu_wload
 (
   input  logic             clk,
   input  logic             reset_n,
-  input  logic             test_mode,
+  input  logic             scan_en,
 
   // weight link
   input  logic             wgt_valid,
@@ -61,7 +61,7 @@ module mxu_wload
   mxu_clock_gate u_input_gate (
     .clk         (clk),
     .enable      (accept),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (input_clk)
   );
 
@@ -134,7 +134,7 @@ module mxu_wload
   mxu_clock_gate u_word_gate (
     .clk         (clk),
     .enable      (read_second),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (word_clk)
   );
 

@@ -11,7 +11,7 @@ CHECK_TOP_DB ?= $(call latest_db,mxu)
 XRESET_TILE_NETLIST ?= $(call work,mxu_tile)/synth.v
 XRESET_TOP_NETLIST ?= $(call work,mxu)/synth.v
 
-.PHONY: check-scan-tile check-scan-top check-xreset check-selftest
+.PHONY: check-scan-tile check-scan-top check-xreset check-capture-fault check-selftest
 
 check-scan-tile:
 	@test -n "$(CHECK_TILE_DB)" || { echo "$@: FAIL no placed database of mxu_tile (make mxu_tile-place)"; exit 1; }
@@ -30,10 +30,15 @@ check-xreset:
 	    $(if $(XRESET_TILE_NETLIST),--tile-netlist $(XRESET_TILE_NETLIST)) \
 	    $(if $(XRESET_TOP_NETLIST),--top-netlist $(XRESET_TOP_NETLIST))
 
+# a good tile and one with column 5's weight gate enable stuck at 0, both in capture
+check-capture-fault:
+	@python3 scripts/capture_fault/capture_fault.py --out $(CHECKS)/capture_fault --name $@
+
 # each bad input must make its check fail for the expected reason
 check-selftest:
 	@test -n "$(CHECK_TILE_DB)" || { echo "$@: FAIL no placed database of mxu_tile (make mxu_tile-place)"; exit 1; }
 	@failed=0; \
 	python3 tests/checks/scan_bad_netlist.py $(CHECK_TILE_DB) --out $(CHECKS)/selftest/scan || failed=1; \
 	tests/checks/xreset_bad_rtl.sh $(CHECKS)/selftest/xreset || failed=1; \
+	scripts/capture_fault/old_test_enable.sh $(CHECKS)/selftest/capture_fault || failed=1; \
 	if [ $$failed -eq 0 ]; then echo "$@: PASS"; else echo "$@: FAIL a bad input was not refused as expected"; exit 1; fi

@@ -48,8 +48,8 @@ collect() {
     fi
 }
 rm -f "$out"/*.status
-background tile-function signoff run signoff/mxu_tile.toml --only lock,design,bench,mutants -j 3 --out "$out/mxu_tile.function"
-background top-function signoff run signoff/mxu.toml --only lock,design,bench,mutants -j 4 --out "$out/mxu.function"
+background tile-function signoff run signoff/mxu_tile.toml --only lock,design,bench,coverage,mutants -j 3 --out "$out/mxu_tile.function"
+background top-function signoff run signoff/mxu.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/mxu.function"
 step tile-place make mxu_tile-place
 step tile-gate scripts/flow_gate.sh flow/mxu_tile/config.mk build/mxu_tile 3_place.odb 3_place.sdc \
     sdc/mxu_tile.func.sdc
@@ -63,7 +63,7 @@ step tile-floorplan openroad -python -exit -no_splash scripts/check_floorplan.py
 step tile-floorplan-bad-input expect_failure openroad -python -exit -no_splash scripts/check_floorplan.py mxu_tile \
     build/mxu_tile/placed.odb --floorplan build/mxu_tile/results/asap7/mxu_tile/base/2_floorplan.odb --config tests/checks/tile_bad_config.mk
 step tile-slvt python3 scripts/slvt_share.py build/mxu_tile/placed.odb
-step top-synth make mxu-synth
+step top-synth make mxu-synth TILE_VIEWS_FROM=place
 step top-early signoff run signoff/mxu.toml --early build/mxu/synth.v --out "$out/mxu.early"
 lib=$FLOW_HOME/platforms/asap7/lib/NLDM
 liberty=($lib/asap7sc7p5t_*_{LVT,RVT,SLVT}_SS_nldm_2*.lib* $lib/fakeram_256x128.lib build/mxu_tile/mxu_tile_slow.lib)
@@ -73,6 +73,7 @@ step top-reduction-bad-input expect_failure python3 scripts/reduction_stages.py 
 
 step scan-tile make --no-print-directory check-scan-tile
 step xreset make --no-print-directory check-xreset
+step capture-fault make --no-print-directory check-capture-fault
 step checks-bad-inputs make --no-print-directory check-selftest
 
 collect tile-function

@@ -11,9 +11,7 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# functional mode: scan shift is off and the clock gates follow their enables
-set_case_analysis 0 [get_ports test_mode]
-# functional mode: every scan flop takes its data input
+# functional mode: every scan flop takes its data input, and the clock gates follow their enables
 set_case_analysis 0 [get_ports scan_en]
 
 # port drivers and loads

@@ -11,9 +11,8 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# shift mode: the clock gates are held open so that every register shifts
-set_case_analysis 1 [get_ports test_mode]
-# shift mode: every scan flop takes its scan input
+# shift mode: every scan flop takes its scan input, and the clock gates are held open so that every register
+# shifts
 set_case_analysis 1 [get_ports scan_en]
 
 # port drivers and loads

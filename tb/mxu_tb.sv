@@ -261,8 +261,9 @@ module mxu_tb;
     $display("case %s: %0d passes, model: %0d cycles, %0d starved", name, case_passes, case_cycles, case_starved);
   endtask
 
-  // activation link driver
+  // activation link driver; with offer_in_reset the first beat is offered while rst_n is low
   bit stop_links_at_reset = 1'b0;
+  bit offer_in_reset = 1'b0;
   int act_steps = 0;
   int act_sent = 0;
   int act_from = 0;
@@ -279,6 +280,10 @@ module mxu_tb;
       sent = 0;
       if (stop_links_at_reset)
         act_steps = 0;
+      if (offer_in_reset && act_steps > 0) begin
+        act_valid <= 1'b1;
+        act_data <= beat_of(steps[0], 0);
+      end
     end else if (!(act_valid && !act_ready)) begin
       if (sent < 4 * act_steps && cycle + 1 >= act_from && random_below(100) >= act_idle_pct) begin
         act_valid <= 1'b1;
@@ -315,6 +320,10 @@ module mxu_tb;
       sent = 0;
       if (stop_links_at_reset)
         wgt_words = 0;
+      if (offer_in_reset && wgt_words > 0) begin
+        wgt_valid <= 1'b1;
+        wgt_data <= weights[0][0];
+      end
     end else if (!(wgt_valid && !wgt_ready)) begin
       if (sent < wgt_words && cycle + 1 >= wgt_next && random_below(100) >= wgt_idle_pct) begin
         wgt_valid <= 1'b1;
@@ -410,6 +419,9 @@ module mxu_tb;
   int mismatch_reported = 0;
   bit previous_valid = 1'b0;
   int core_edges_out = 0;
+  int ready_edge = 4;
+  int first_act_edge = 0;
+  int first_wgt_edge = 0;
   bit previous_fire = 1'b0;
   logic [383:0] previous_data = '0;
 
@@ -682,6 +694,8 @@ module mxu_tb;
     log_wgt_ready[slot] = wgt_ready;
     if (in_reset) begin
       core_edges_out = 0;
+      first_act_edge = 0;
+      first_wgt_edge = 0;
       res_count = 0;
       obs_on = 1'b0;
       previous_valid = 1'b0;
@@ -689,10 +703,14 @@ module mxu_tb;
     end else begin
       // act_ready and wgt_ready rise at the fourth edge after the pin
       core_edges_out++;
-      if (core_edges_out <= 4 && (act_ready || wgt_ready))
-        fail($sformatf("act_ready or wgt_ready high before the fourth clk edge after rst_n rose (edge %0d)", core_edges_out));
-      if (core_edges_out == 5 && !(act_ready && wgt_ready))
-        fail("act_ready or wgt_ready low after the fourth clk edge after rst_n rose");
+      if (core_edges_out <= ready_edge && (act_ready || wgt_ready))
+        fail($sformatf("act_ready or wgt_ready high before clk edge %0d after rst_n rose (edge %0d)", ready_edge, core_edges_out));
+      if (core_edges_out == ready_edge + 1 && !(act_ready && wgt_ready))
+        fail($sformatf("act_ready or wgt_ready low after clk edge %0d after rst_n rose", ready_edge));
+      if (act_valid && act_ready && first_act_edge == 0)
+        first_act_edge = core_edges_out;
+      if (wgt_valid && wgt_ready && first_wgt_edge == 0)
+        first_wgt_edge = core_edges_out;
       if (previous_valid && !previous_fire) begin
         if (!res_valid)
           fail("res_valid withdrawn before its transfer");
@@ -881,6 +899,9 @@ module mxu_tb;
   logic [31:0] shadow_ctrl = '0;
   logic [31:0] shadow_scratch = '0;
   int axi_edges_out = 0;
+  int first_aw_edge = 0;
+  int first_w_edge = 0;
+  int first_ar_edge = 0;
   bit previous_bvalid = 1'b0;
   bit previous_bfire = 1'b0;
   logic [1:0] previous_bresp = '0;
@@ -913,6 +934,9 @@ module mxu_tb;
       shadow_ctrl = '0;
       shadow_scratch = '0;
       axi_edges_out = 0;
+      first_aw_edge = 0;
+      first_w_edge = 0;
+      first_ar_edge = 0;
       previous_bvalid = 1'b0;
       previous_rvalid = 1'b0;
     end else begin
@@ -924,9 +948,15 @@ module mxu_tb;
 
       // ready rules: after a reset the readies rise at the fourth edge after the pin
       axi_edges_out++;
-      if (axi_edges_out <= 4 && (s_axi_awready || s_axi_wready || s_axi_arready))
-        fail($sformatf("AXI ready high before the fourth aclk edge after s_axi_aresetn rose (edge %0d)", axi_edges_out));
-      if (axi_edges_out > 4) begin
+      if (axi_edges_out <= ready_edge && (s_axi_awready || s_axi_wready || s_axi_arready))
+        fail($sformatf("AXI ready high before aclk edge %0d after s_axi_aresetn rose (edge %0d)", ready_edge, axi_edges_out));
+      if (aw_fire && first_aw_edge == 0)
+        first_aw_edge = axi_edges_out;
+      if (w_fire && first_w_edge == 0)
+        first_w_edge = axi_edges_out;
+      if (ar_fire && first_ar_edge == 0)
+        first_ar_edge = axi_edges_out;
+      if (axi_edges_out > ready_edge) begin
         if (!mw_address && !mw_data && !mw_response && !(s_axi_awready && s_axi_wready))
           fail("awready or wready low with no write in progress");
         if (!mr_address && !s_axi_arready)
@@ -1497,6 +1527,125 @@ module mxu_tb;
     wait_results(STEPS_PER_PASS, 4000, "final pass");
   endtask
 
+  // the workload in capture: test_mode high and scan_en low for the whole run
+  task automatic run_capture();
+    test_mode = 1'b1;
+
+    // test_mode bypasses both reset synchronizers, so the pins act directly and the readies
+    // rise two edges earlier
+    ready_edge = 2;
+    run_workload();
+  endtask
+
+  // an AXI write of SCRATCH and a read of it, offered while the control reset is low
+  task automatic offer_access(input logic [31:0] data);
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = REG_SCRATCH;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = 4'hF;
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = REG_SCRATCH;
+  endtask
+
+  // the offered write and read are each taken once, and each gets exactly one response
+  task automatic take_access(output logic [31:0] read_data, output int responses, output int reads);
+    bit address_taken;
+    bit data_taken;
+    bit read_taken;
+    responses = 0;
+    reads = 0;
+    read_data = 'x;
+    repeat (24) begin
+      @(posedge s_axi_aclk);
+      address_taken = s_axi_awvalid && s_axi_awready;
+      data_taken = s_axi_wvalid && s_axi_wready;
+      read_taken = s_axi_arvalid && s_axi_arready;
+      if (s_axi_bvalid && s_axi_bready)
+        responses++;
+      if (s_axi_rvalid && s_axi_rready) begin
+        reads++;
+        read_data = s_axi_rdata;
+      end
+      #(SKEW);
+      if (address_taken)
+        s_axi_awvalid = 1'b0;
+      if (data_taken)
+        s_axi_wvalid = 1'b0;
+      if (read_taken)
+        s_axi_arvalid = 1'b0;
+    end
+    count_axi += 2;
+  endtask
+
+  // Minimum-length resets with every port of the reset domains offering a transfer before the
+  // pins rise. The core's links restart with a stream of two passes.
+  task automatic held_release(input bit core, input bit control, input real offset, input logic [31:0] data);
+    logic [31:0] read_data;
+    int responses;
+    int reads;
+    @(posedge s_axi_aclk);
+    fork
+      if (core)
+        core_reset(2, offset, 2);
+      if (control)
+        control_reset(2, offset);
+      if (control) begin
+        #(offset + SKEW);
+        offer_access(data);
+      end
+    join
+
+    if (control) begin
+      take_access(read_data, responses, reads);
+      if (s_axi_awvalid || s_axi_wvalid || s_axi_arvalid)
+        fail($sformatf("AXI requests offered through a control reset not taken (aw %b w %b ar %b)",
+                       s_axi_awvalid, s_axi_wvalid, s_axi_arvalid));
+      if (first_aw_edge != ready_edge + 1 || first_w_edge != ready_edge + 1 || first_ar_edge != ready_edge + 1)
+        fail($sformatf("first AXI transfers at aclk edges %0d (aw) %0d (w) %0d (ar) after s_axi_aresetn rose, the readies rise at edge %0d",
+                       first_aw_edge, first_w_edge, first_ar_edge, ready_edge));
+      if (responses != 1)
+        fail($sformatf("write offered through a control reset got %0d responses", responses));
+      if (reads != 1 || read_data !== 32'h0)
+        fail($sformatf("read offered through a control reset: %0d responses, data %h", reads, read_data));
+      expect_register(REG_SCRATCH, data, "write offered through a control reset");
+      expect_register(REG_CTRL, 0, "after a control reset");
+    end else begin
+      wait_clk(2 * ready_edge + 4);
+    end
+
+    if (core && (first_act_edge != ready_edge + 1 || first_wgt_edge != ready_edge + 1))
+      fail($sformatf("first link transfers at clk edges %0d (act) %0d (wgt) after rst_n rose, the readies rise at edge %0d",
+                     first_act_edge, first_wgt_edge, ready_edge));
+  endtask
+
+  // resets released with transfers waiting on every port
+  task automatic run_reset_release();
+    load_case("reset");
+    power_on_reset(1'b0);
+    res_mode = 0;
+    bready_mode = 0;
+    rready_mode = 0;
+    offer_in_reset = 1'b1;
+    enable_engine(1'b1);
+
+    // core reset alone, released just after a clk edge
+    held_release(1'b1, 1'b0, 0.05, 32'h0);
+    wait_results(STEPS_PER_PASS + 40, 3000, "steps after a core reset");
+
+    // control reset alone in the second pass, released in the second half of an aclk cycle
+    held_release(1'b0, 1'b1, 1.3, 32'h5EED_0001);
+    enable_engine(1'b1);
+    wait_results(stream_steps, 3000, "workload across a control reset");
+
+    // both, released just before a clk edge
+    held_release(1'b1, 1'b1, 0.95, 32'h5EED_0002);
+    enable_engine(1'b1);
+    wait_results(stream_steps, 4000, "workload after both resets");
+    wait_clk(20);
+    final_counters(2, stream_steps, "workload after both resets");
+  endtask
+
   // control reset while the core runs, and in every cycle of each AXI channel
   task automatic run_reset_ctrl();
     logic [31:0] value;
@@ -1668,6 +1817,8 @@ module mxu_tb;
       "reset_core": run_reset_core();
       "reset_ctrl": run_reset_ctrl();
       "reset_both": run_reset_both();
+      "capture": run_capture();
+      "reset_release": run_reset_release();
       default: fail({"no test named ", test_name});
     endcase
     finish_run();

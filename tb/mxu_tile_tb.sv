@@ -16,7 +16,6 @@ module mxu_tile_tb;
   logic [8*LANES-1:0] wgt_word = '0;
   logic [COLUMNS*PSUM_BITS-1:0] psum;
   logic scan_en = 1'b0;
-  logic test_mode = 1'b0;
   logic [1:0] scan_in = '0;
   logic [1:0] scan_out;
 
@@ -31,12 +30,12 @@ module mxu_tile_tb;
     .wgt_word   (wgt_word),
     .psum       (psum),
     .scan_en    (scan_en),
-    .test_mode  (test_mode),
     .scan_in    (scan_in),
     .scan_out   (scan_out)
   );
 
   real half_period = 0.5;
+  string test_name = "";
   int cycle = 0;
   int errors = 0;
   int seed_value = 0;
@@ -196,10 +195,23 @@ module mxu_tile_tb;
     cycle <= cycle + 1;
 
   initial begin
+    int steps;
     if (!$value$plusargs("seed=%d", seed_value))
       seed_value = 1;
     random_state = 32'h2545_F491 ^ (32'(seed_value) * 32'h9E37_79B9);
-    steps_left = 1200;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "random";
+    steps = 1200;
+
+    // Capture is test_mode high and scan_en low at the top. Only scan_en reaches the tile, and
+    // its clock gates must follow their functional enables.
+    if (test_name == "capture") begin
+      scan_en = 1'b0;
+      steps = 400;
+    end else if (test_name != "random") begin
+      fail({"no test named ", test_name});
+    end
+    steps_left = steps;
 
     // reset, then a first load of all columns
     rst_n = 1'b0;
@@ -209,7 +221,7 @@ module mxu_tile_tb;
     load_from = cycle + 2;
     load_word = 0;
     next_step = -1;
-    steps_left = 1200;
+    steps_left = steps;
 
     fork
       begin
@@ -222,8 +234,8 @@ module mxu_tile_tb;
       end
     join_any
     finished = 1'b1;
-    $display("mxu_tile_tb: %0d partial sums checked, %0d cycles of holding, %0d weight words, %0d resets, %0d errors",
-             steps_checked, holds_checked, words_written, resets_applied, errors);
+    $display("mxu_tile_tb %s: %0d partial sums checked, %0d cycles of holding, %0d weight words, %0d resets, %0d errors",
+             test_name, steps_checked, holds_checked, words_written, resets_applied, errors);
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -2,8 +2,7 @@ source sdc/mxu_tile.func.sdc
 
 # The flow repairs the shift paths together with the functional ones, so the scan controls are left free here.
 # Sign-off holds them in each mode.
-unset_case_analysis [get_ports {test_mode scan_en}]
+unset_case_analysis [get_ports scan_en]
 
-# scan_en switches only between shift cycles of 10 ns, where the shift constraints time it, and test_mode is
-# static in either mode.
-set_false_path -setup -from [get_ports {scan_en test_mode}]
+# scan_en switches only between shift cycles of 10 ns, where the shift constraints time it.
+set_false_path -setup -from [get_ports scan_en]
