@@ -68,13 +68,23 @@ mxu_tile-finish: mxu_tile-route
 	        cp $(call results,mxu_tile)/6_final.odb $(call work,mxu_tile)/final.odb && \
 	        cp $(call results,mxu_tile)/6_final.gds $(call work,mxu_tile)/final.gds'
 
+# The top is built on views of the finished tile. TILE_VIEWS_FROM = place gives views of the placed tile, for the
+# landing checks, which do not route the tile.
+TILE_VIEWS_FROM ?= final
+ifeq ($(TILE_VIEWS_FROM),final)
+tile_view_stage := finish
+else
+tile_view_stage := place
+endif
+
 # one session a corner, so that each view keeps its own corner's delays
-mxu_tile-views: mxu_tile-place
+mxu_tile-views: mxu_tile-$(tile_view_stage)
 	@$(call stage,mxu_tile,views) $(call work,mxu_tile)/mxu_tile_fast.lib \
-	    $(call work,mxu_tile)/place.stamp sdc/mxu_tile.func.sdc flow/mxu_tile/views.tcl flow/mxu_tile/rc.tcl -- \
+	    $(call work,mxu_tile)/$(tile_view_stage).stamp sdc/mxu_tile.func.sdc flow/mxu_tile/views.tcl \
+	    flow/mxu_tile/rc.tcl -- \
 	    sh -c 'for view in slow:WC typical:TC fast:BC; do \
 	        $(call orfs,mxu_tile) run RUN_SCRIPT=flow/mxu_tile/views.tcl RUN_LOG_NAME_STEM=views_$${view%:*} \
-	            VIEW=$${view%:*} CORNER=$${view#*:} || exit 1; done'
+	            VIEW=$${view%:*} CORNER=$${view#*:} VIEWS_FROM=$(TILE_VIEWS_FROM) || exit 1; done'
 
 clean-mxu_tile:
 	rm -rf $(call work,mxu_tile)

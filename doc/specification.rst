@@ -408,15 +408,17 @@ Floorplan
 ---------
 
 The block is a strip about five times as long as it is tall. The tiles stand in one row along the south edge, four
-west of the center column and four east of it. The tile master has its partial-sum, weight, step control, reset and
-scan pins on its west edge and its activation-word pins on the lower part of its east edge. The east four tiles are
+west of the center column and four east of it. The tile master has its partial-sum, step control, clock, reset and scan
+pins on its west edge, its weight pins on its north edge and its activation-word pins on the lower part of its east
+edge. The east four tiles are
 placed R0 and the west four MY, so that every tile's partial sums face the center.
 
 Each slot, from the center outward, is a tile, a channel, a column for the tile's activation bank, and a channel.
 The bank stands at the south end of its column with its pin edge toward the tile (R0 in the east, MY in the west).
 The column above it holds the slot's fill slice and the bank's input buffers, and the activation pins of that tile
-lie on the north edge above the column. A north band over the whole row carries the weight broadcast and step
-control to the channels and the control registers at its west end. The center column holds the weight bank at its
+lie on the north edge above the column. A north band over the whole row carries the weight broadcast, which drops
+onto each tile's north edge, the step control to the channels, and the control registers at its west end. Over
+the tiles the top routes only on M6 and M7, and M6 there is left to the partial sums. The center column holds the weight bank at its
 north edge with the issue loop and width table beside it, the capture and reduction registers in the middle, and
 the result queue at the south edge under the result pins.
 

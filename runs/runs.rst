@@ -14,4 +14,5 @@ tile-r1 trial netlist           placement         +170.4    0         —       
 top-r1 trial netlist            placement         −11.3     −11.3     —         —          —     7,702       `top-r1 <top-r1.rst>`_
 tile-r2 first full pass         sign-off PASS     +33.9     0         +2.4      0          0     3,184       `tile-r2 <tile-r2.rst>`_
 top-r2 placement with repair    placement         −4.0      −4.0      —         about 52k  —     7,700       `top-r2 <top-r2.rst>`_
+tile-r3 north weight pins       sign-off PASS     +27.5     0         +7.5      0          0     3,172       `tile-r3 <tile-r3.rst>`_
 =============================== ================= ========= ========= ========= ========== ===== =========== ==========================

@@ -192,7 +192,7 @@ def check_tile(args, block):
                 if layer is not None and layer.getRoutingLevel() > 5:
                     high.add(layer.getName())
     check(not high, f"no supply wire above M5 ({', '.join(sorted(high))})")
-    west = re.compile(r"^(psum|wgt_|step_|clk$|rst_n$|scan_|test_mode$)")
+    west = re.compile(r"^(psum|step_|clk$|rst_n$|scan_)")
     wrong = []
     for bterm in block.getBTerms():
         name = bterm.getName()
@@ -202,12 +202,15 @@ def check_tile(args, block):
         if name.startswith("act_word"):
             if side != "east" or centre[1] > die.yMin() + die.dy() // 2:
                 wrong.append(f"{name} on {side}")
+        elif name.startswith("wgt_"):
+            if side != "north":
+                wrong.append(f"{name} on {side}")
         elif west.match(name):
             if side != "west":
                 wrong.append(f"{name} on {side}")
         else:
             wrong.append(f"{name} is not in the pin plan")
-    check(not wrong, f"pins on their edges: west control and partial sums, act_word on the lower east half ({', '.join(wrong[:5])})")
+    check(not wrong, f"pins on their edges: west control and partial sums, north weight word, act_word on the lower east half ({', '.join(wrong[:5])})")
     trace_chains(block, [("scan_in[0]", "scan_out[0]", "clk"), ("scan_in[1]", "scan_out[1]", "clk")])
 
 

@@ -10,17 +10,16 @@ proc bits {name low high} {
     return $names
 }
 
-# west edge, south to north: one group a column with its partial sum and a byte of the weight word, and the
-# clock, reset, step, weight control and scan pins between columns 7 and 8
+# west edge, south to north: the partial sum of each column, with the clock, reset, step and scan pins between
+# columns 7 and 8
 set west {}
 for {set column 0} {$column < 16} {incr column} {
     if {$column == 8} {
-        lappend west {*}[bits scan_in 0 0] {*}[bits scan_out 0 0] scan_en test_mode
+        lappend west {*}[bits scan_in 0 0] {*}[bits scan_out 0 0] scan_en
         lappend west step_start {*}[bits step_width 0 2] rst_n clk
-        lappend west wgt_write {*}[bits wgt_column 0 3] {*}[bits scan_in 1 1] {*}[bits scan_out 1 1]
+        lappend west {*}[bits scan_in 1 1] {*}[bits scan_out 1 1]
     }
     lappend west {*}[bits psum [expr {20 * $column}] [expr {20 * $column + 19}]]
-    lappend west {*}[bits wgt_word [expr {8 * $column}] [expr {8 * $column + 7}]]
 }
 
 # M4 tracks lie at 12 nm plus a multiple of 48 nm
@@ -41,4 +40,16 @@ foreach pin $west {
 for {set bit 0} {$bit < 128} {incr bit} {
     set y [expr {0.060 + 0.288 * $bit}]
     place_pin -pin_name "act_word\[$bit\]" -layer M4 -location [list $width $y] -force_to_die_boundary
+}
+
+# north edge, west to east: the weight word with its write and column select in the middle. The weight broadcast
+# runs in the top's north band and drops straight onto these pins, so that M6 over the tiles is left to the
+# partial sums.
+set north [concat [bits wgt_word 0 63] wgt_write [bits wgt_column 0 3] [bits wgt_word 64 127]]
+set pitch 0.24
+set first [expr {($width - ([llength $north] - 1) * $pitch) / 2}]
+foreach pin $north {
+    set x [expr {0.012 + 0.048 * round(($first - 0.012) / 0.048)}]
+    place_pin -pin_name $pin -layer M5 -location [list $x $height] -force_to_die_boundary
+    set first [expr {$first + $pitch}]
 }

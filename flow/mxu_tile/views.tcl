@@ -2,19 +2,26 @@ source $::env(SCRIPTS_DIR)/load.tcl
 foreach library $::env(LIB_FILES) {
     read_liberty $library
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
 
 # The top's own cells drive the tile pins, so the view is written without a port driver.
 set ::ideal_port_drivers 1
-read_sdc sdc/mxu_tile.func.sdc
-# One view serves both of the top's modes, so the scan controls keep their arcs.
-unset_case_analysis [get_ports {test_mode scan_en}]
-
-source flow/mxu_tile/rc.tcl
-estimate_parasitics -placement
-
 set view $::env(VIEW)
+if {$::env(VIEWS_FROM) eq "final"} {
+    read_db $::env(RESULTS_DIR)/6_final.odb
+    read_sdc sdc/mxu_tile.func.sdc
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+    read_db $::env(RESULTS_DIR)/3_place.odb
+    read_sdc sdc/mxu_tile.func.sdc
+    source flow/mxu_tile/rc.tcl
+    estimate_parasitics -placement
+}
+
+# One view serves both of the top's modes, so the scan controls keep their arcs.
+unset_case_analysis [get_ports scan_en]
+
 write_timing_model -library_name mxu_tile_$view $::env(WORK_HOME)/mxu_tile_$view.lib
 if {$view eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $::env(WORK_HOME)/mxu_tile.lef
+    write_verilog $::env(WORK_HOME)/mxu_tile.v
 }
