@@ -458,6 +458,19 @@ pad fed at three points on every M9 strap of its net under it. The map is writte
 the power sources of the top's sign-off configuration. Two rows instead of four roughly doubled the estimated
 worst cell drop.
 
+Clock trees
+-----------
+
+Each tile has its own clock tree, built with the tile. Its timing views give the top the tile's internal insertion
+delay on its clock pin (240 to 267 ps at SS and 154 to 161 ps at FF in run tile-r3), and the top's tree reaches the
+tile pins early by that much, so that the tiles' registers are clocked with the top's own. The top's registers are
+therefore clocked about 660 ps after the ``clk`` pin at SS. The SRAMs' clock pins are taken off the clock net while
+the tree is built and are joined after it to the nearest leaf of the free-running tree, so that each SRAM is clocked
+like the registers that drive and take its pins. The ``aclk`` tree has no tile, so delay cells at its root bring
+its registers to the mean latency of the ``clk`` registers, because the two clocks are related and every crossing
+between them is timed as an ordinary path. Hold is repaired after the tree at the slow and the fast corner
+together, with the platform's delay cells allowed.
+
 Timing budgets
 --------------
 

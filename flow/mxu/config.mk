@@ -2,8 +2,10 @@ export DESIGN_NAME = mxu
 export PLATFORM = asap7
 
 # hardened tile and SRAM views
-MXU_TILE_LEF ?= build/mxu_tile/mxu_tile.lef
+MXU_TILE_LEF ?= build/mxu/mxu_tile.lef
 MXU_TILE_LIB ?= build/mxu_tile/mxu_tile_slow.lib
+MXU_TILE_FAST_LIB ?= build/mxu_tile/mxu_tile_fast.lib
+MXU_TILE_GDS ?= build/mxu_tile/final.gds
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(MXU_TILE_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(MXU_TILE_LIB)
 
@@ -47,3 +49,24 @@ export PRE_GLOBAL_PLACE_TCL = flow/mxu/scan_enable.tcl
 export POST_GLOBAL_PLACE_TCL = flow/mxu/scan.tcl
 export PRE_RESIZE_TCL = flow/mxu/scan_enable.tcl
 export POST_DETAIL_PLACE_TCL = flow/mxu/post_place.tcl
+
+# clock tree
+# Repairs run at the slow and the fast corner together, each with its own tile view.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(MXU_TILE_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(MXU_TILE_FAST_LIB)
+export LAYER_PARASITICS_FILE = flow/mxu/rc.tcl
+export PRE_CTS_TCL = flow/mxu/clock.tcl
+export POST_CTS_TCL = flow/mxu/clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 10
+export MIN_CLK_ROUTING_LAYER = M4
+
+# routing
+export FASTROUTE_TCL = flow/mxu/route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/common/connect.tcl
+
+# finish
+export PRE_FINAL_REPORT_TCL = flow/mxu/final.tcl
+export ADDITIONAL_GDS = $(MXU_TILE_GDS)
+export GDS_ALLOW_EMPTY = fakeram_256x128

@@ -75,3 +75,61 @@ confine capture_west [list [expr {$center_west + $halo}] 0 [expr {$center_west +
 confine capture_east [list [expr {$center_east - $halo - $strip}] 0 [expr {$center_east - $halo}] $height] \
     {^u_reduce/g_capture\\?\[[4-7]\\?\]\.}
 utl::info FLW 935 [format "capture strips %.3f um wide for %.0f um2 of cells each" $strip $capture_area]
+
+# The global router takes half of the M6 capacity away over a macro's M5 obstruction, which leaves too little for
+# the partial sums that cross the inner tiles. The top's flow therefore reads the tile's LEF without that
+# obstruction (flow/mxu/tile_lef.py), and the same rectangles become routing blockages over each placed tile. The
+# detailed router honours both alike. Windows are left over the tile's own M5 pins, so that they are reached from
+# M6, and the global router then counts every M6 track over the tiles.
+source $::env(WORK_HOME)/tile_m5.tcl
+set m5 [[$db getTech] findLayer M5]
+set tile_master [$db findMaster mxu_tile]
+set tile_size [$tile_master getWidth]
+set windows {}
+set pin_bottom [$tile_master getHeight]
+foreach mterm [$tile_master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[$box getTechLayer] ne $m5} continue
+            lappend windows [list [expr {[$box xMin] - 60}] [expr {[$box xMax] + 60}]]
+            set pin_bottom [expr {min($pin_bottom, [$box yMin] - 200)}]
+        }
+    }
+}
+set windows [lsort -integer -index 0 $windows]
+
+proc block_m5 {block layer inst x1 y1 x2 y2} {
+    set master [$inst getMaster]
+    if {[$inst getOrient] eq "MY"} {
+        lassign [list [expr {[$master getWidth] - $x2}] [expr {[$master getWidth] - $x1}]] x1 x2
+    }
+    set origin [$inst getBBox]
+    odb::dbObstruction_create $block $layer [expr {[$origin xMin] + $x1}] [expr {[$origin yMin] + $y1}] \
+        [expr {[$origin xMin] + $x2}] [expr {[$origin yMin] + $y2}]
+}
+
+set blockages 0
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $tile_master} continue
+    foreach box $tile_m5_boxes {
+        lassign $box x1 y1 x2 y2
+        block_m5 $block $m5 $inst $x1 $y1 $x2 [expr {min($y2, $pin_bottom)}]
+        incr blockages
+        if {$y2 <= $pin_bottom} continue
+        set left $x1
+        foreach window $windows {
+            lassign $window from to
+            if {$from > $left} {
+                block_m5 $block $m5 $inst $left $pin_bottom [expr {min($from, $x2)}] $y2
+                incr blockages
+            }
+            set left [expr {max($left, $to)}]
+        }
+        if {$left < $x2} {
+            block_m5 $block $m5 $inst $left $pin_bottom $x2 $y2
+            incr blockages
+        }
+    }
+}
+utl::info FLW 937 "$blockages M5 blockages over the tiles, with [llength $windows] pin windows each"

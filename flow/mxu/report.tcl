@@ -11,12 +11,24 @@ if {$stage eq "synth"} {
 }
 
 # timed with the functional sign-off constraints, where scan_en is held at 0
-load_design 3_place.odb 3_place.sdc
-read_sdc sdc/mxu.func.sdc
+if {$stage eq "cts"} {
+    load_design 4_cts.odb 4_cts.sdc
+    set ::clock_tree_built 1
+    read_sdc sdc/mxu.func.sdc
+    set_propagated_clock [all_clocks]
+} else {
+    load_design 3_place.odb 3_place.sdc
+    read_sdc sdc/mxu.func.sdc
+}
+source flow/mxu/rc.tcl
 estimate_parasitics -placement
 report_cells
 report_utilization
 report_setup
+if {$stage eq "cts"} {
+    report_hold
+    report_clock_skew
+}
 
 # The tile's views may come from its placed database, before its clock tree, and then shift every arrival at
 # its pins by its unbuffered clock latency. Paths at the tile pins are therefore judged by the top's own part

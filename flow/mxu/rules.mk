@@ -1,21 +1,26 @@
 # mxu
 TOP_RTL := $(call setting,mxu,VERILOG_FILES)
 TOP_SDC := flow/mxu/flow.sdc sdc/mxu.func.sdc sdc/mxu.shift.sdc
-TOP_VIEWS := MXU_TILE_LEF=$(call work,mxu_tile)/mxu_tile.lef MXU_TILE_LIB=$(call work,mxu_tile)/mxu_tile_slow.lib
+TOP_VIEWS := MXU_TILE_LEF=$(call work,mxu)/mxu_tile.lef MXU_TILE_LIB=$(call work,mxu_tile)/mxu_tile_slow.lib \
+    MXU_TILE_FAST_LIB=$(call work,mxu_tile)/mxu_tile_fast.lib MXU_TILE_GDS=$(call work,mxu_tile)/final.gds
 TOP_FLOORPLAN := flow/mxu/geometry.tcl flow/mxu/outline.tcl flow/mxu/pins.tcl flow/mxu/macros.tcl flow/mxu/pdn.tcl \
-    flow/mxu/bumps.tcl
+    flow/mxu/bumps.tcl flow/mxu/route.tcl
 TOP_SCAN := flow/mxu/scan.tcl flow/common/scan.tcl
 TOP_PLACE := flow/mxu/scan_enable.tcl flow/mxu/post_place.tcl
 TOP_REPORTS := flow/common/report.tcl flow/mxu/report.tcl flow/mxu/picture.py
 top_orfs = $(call orfs,mxu) $(TOP_VIEWS)
 
-.PHONY: top mxu-synth mxu-floorplan mxu-place clean-mxu
-top: mxu-place
+.PHONY: top mxu-synth mxu-floorplan mxu-place mxu-cts mxu-route mxu-finish clean-mxu
+top: mxu-finish
 
 mxu-synth: mxu_tile-views
 	@$(call stage,mxu,synth) $(call results,mxu)/1_synth.odb \
-	    $(call work,mxu_tile)/views.stamp $(TOP_RTL) $(call config,mxu) $(TOP_SDC) $(TOP_REPORTS) -- \
-	    sh -c '$(top_orfs) do-yosys-canonicalize do-yosys do-1_synth && \
+	    $(call work,mxu_tile)/views.stamp $(TOP_RTL) $(call config,mxu) $(TOP_SDC) $(TOP_REPORTS) \
+	    flow/mxu/tile_lef.py -- \
+	    sh -c 'mkdir -p $(call work,mxu) && \
+	        python3 flow/mxu/tile_lef.py $(call work,mxu_tile)/mxu_tile.lef $(call work,mxu)/mxu_tile.lef \
+	            $(call work,mxu)/tile_m5.tcl && \
+	        $(top_orfs) do-yosys-canonicalize do-yosys do-1_synth && \
 	        cp $(call results,mxu)/1_2_yosys.v $(call work,mxu)/synth.v && \
 	        $(top_orfs) run RUN_SCRIPT=flow/mxu/report.tcl RUN_LOG_NAME_STEM=1_4_report REPORT_STAGE=synth'
 
@@ -36,6 +41,25 @@ mxu-place: mxu-floorplan
 	    sh -c '$(top_orfs) do-place && \
 	        cp $(call results,mxu)/3_place.odb $(call work,mxu)/placed.odb && \
 	        $(top_orfs) run RUN_SCRIPT=flow/mxu/report.tcl RUN_LOG_NAME_STEM=3_7_report REPORT_STAGE=place'
+
+mxu-cts: mxu-place
+	@$(call stage,mxu,cts) $(call results,mxu)/4_cts.odb \
+	    $(call work,mxu)/place.stamp $(call config,mxu) $(TOP_SDC) flow/mxu/clock.tcl flow/mxu/rc.tcl $(TOP_REPORTS) -- \
+	    sh -c '$(top_orfs) do-cts && \
+	        $(top_orfs) run RUN_SCRIPT=flow/mxu/report.tcl RUN_LOG_NAME_STEM=4_2_report REPORT_STAGE=cts'
+
+mxu-route: mxu-cts
+	@$(call stage,mxu,route) $(call results,mxu)/5_route.odb \
+	    $(call work,mxu)/cts.stamp $(call config,mxu) flow/common/connect.tcl -- \
+	    $(top_orfs) do-route
+
+# The tile's GDS is merged into the top's; the SRAM model has none, and its cells stay empty.
+mxu-finish: mxu-route
+	@$(call stage,mxu,finish) $(call work,mxu)/final.gds \
+	    $(call work,mxu)/route.stamp $(call config,mxu) flow/mxu/final.tcl $(call work,mxu_tile)/finish.stamp -- \
+	    sh -c '$(top_orfs) do-finish do-gds && \
+	        cp $(call results,mxu)/6_final.odb $(call work,mxu)/final.odb && \
+	        cp $(call results,mxu)/6_final.gds $(call work,mxu)/final.gds'
 
 clean-mxu:
 	rm -rf $(call work,mxu)
