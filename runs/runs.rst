@@ -15,4 +15,5 @@ top-r1 trial netlist            placement         −11.3     −11.3     —   
 tile-r2 first full pass         sign-off PASS     +33.9     0         +2.4      0          0     3,184       `tile-r2 <tile-r2.rst>`_
 top-r2 placement with repair    placement         −4.0      −4.0      —         about 52k  —     7,700       `top-r2 <top-r2.rst>`_
 tile-r3 north weight pins       sign-off PASS     +27.5     0         +7.5      0          0     3,172       `tile-r3 <tile-r3.rst>`_
+top-r3 tree and routing         detailed route    −32.6     −207.6    +1.5      0          2,132 9,259       `top-r3 <top-r3.rst>`_
 =============================== ================= ========= ========= ========= ========== ===== =========== ==========================

@@ -11,7 +11,7 @@ CHECK_TOP_DB ?= $(call latest_db,mxu)
 XRESET_TILE_NETLIST ?= $(call work,mxu_tile)/synth.v
 XRESET_TOP_NETLIST ?= $(call work,mxu)/synth.v
 
-.PHONY: check-scan-tile check-scan-top check-xreset check-capture-fault check-selftest
+.PHONY: check-scan-tile check-scan-top check-xreset check-capture-fault check-flat check-ir-total check-selftest
 
 check-scan-tile:
 	@test -n "$(CHECK_TILE_DB)" || { echo "$@: FAIL no placed database of mxu_tile (make mxu_tile-place)"; exit 1; }
@@ -34,6 +34,18 @@ check-xreset:
 check-capture-fault:
 	@python3 scripts/capture_fault/capture_fault.py --out $(CHECKS)/capture_fault --name $@
 
+# flat timing of the eight tile copies under the top, from the final netlists and parasitics of both levels
+check-flat:
+	@python3 scripts/flat_timing/flat_timing.py --out $(CHECKS)/flat_timing --name $@ \
+	    --tile-netlist $(call results,mxu_tile)/6_final.v --tile-spef $(call results,mxu_tile)/6_final.spef \
+	    --top-netlist $(call results,mxu)/6_final.v --top-spef $(call results,mxu)/6_final.spef \
+	    --tile-report $(BUILD)/signoff/mxu_tile/report.json
+
+# static drop of both levels on each rail, from their sign-off reports
+check-ir-total:
+	@python3 scripts/ir_total.py --tile $(BUILD)/signoff/mxu_tile/report.json --top $(BUILD)/signoff/mxu/report.json \
+	    --name $@
+
 # each bad input must make its check fail for the expected reason
 check-selftest:
 	@test -n "$(CHECK_TILE_DB)" || { echo "$@: FAIL no placed database of mxu_tile (make mxu_tile-place)"; exit 1; }
@@ -41,4 +53,7 @@ check-selftest:
 	python3 tests/checks/scan_bad_netlist.py $(CHECK_TILE_DB) --out $(CHECKS)/selftest/scan || failed=1; \
 	tests/checks/xreset_bad_rtl.sh $(CHECKS)/selftest/xreset || failed=1; \
 	scripts/capture_fault/old_test_enable.sh $(CHECKS)/selftest/capture_fault || failed=1; \
+	python3 tests/checks/flat_bad_inputs.py $(CHECK_TILE_DB) --top-netlist $(call work,mxu)/synth.v \
+	    --out $(CHECKS)/selftest/flat || failed=1; \
+	tests/checks/ir_bad_report.sh $(CHECKS)/selftest/ir || failed=1; \
 	if [ $$failed -eq 0 ]; then echo "$@: PASS"; else echo "$@: FAIL a bad input was not refused as expected"; exit 1; fi

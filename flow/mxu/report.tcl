@@ -58,12 +58,17 @@ proc report_share {name direction pins} {
 }
 
 # worst path of each stage that crosses the floorplan
-report_share psum out [get_pins {g_slot*.u_tile/psum*}]
+# The shares at the tile pins are read against ideal clocks, so they are reported at placement only.
+if {$stage eq "place"} {
+    report_share psum out [get_pins {g_slot*.u_tile/psum*}]
+}
 report_stage issue [get_cells {u_seq/planes* u_seq/width_head*}] [get_cells {u_seq/planes* u_seq/width_head*}]
 report_stage address [get_cells {u_seq/bank_address* u_seq/bank_enable*}] \
     [get_pins {g_slot*0*.u_act_bank/u_ram/addr_in* g_slot*7*.u_act_bank/u_ram/addr_in*}]
-report_share weights in [get_pins {g_slot*.u_tile/wgt_*}]
-report_share start in [get_pins {g_slot*.u_tile/step_*}]
+if {$stage eq "place"} {
+    report_share weights in [get_pins {g_slot*.u_tile/wgt_*}]
+    report_share start in [get_pins {g_slot*.u_tile/step_*}]
+}
 report_stage reduce [get_cells {u_reduce/g_capture*}] [get_cells {u_reduce/column_*}]
 report_stage result [get_cells {u_result/*}] [get_ports {res_data* res_valid}]
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end \

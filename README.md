@@ -6,9 +6,9 @@ multiplies 128 unsigned 8-bit activations by a 128 x 16 matrix of signed 8-bit w
 hardened tile (`mxu_tile`, 16 lanes by 16 columns, weights in flops) under a top (`mxu`) with nine 256 x 128 SRAMs,
 the fill and issue logic, the reduction tree and AXI4-Lite control registers.
 
-![The top placed: eight tiles (blue) along the south edge, each slot's activation bank (tan) with its fill slice (green) above, the center column (orange) with the weight bank at its north edge](runs/img/top-placed.png)
+![The top placed: eight tiles (blue) along the south edge, each slot's activation bank (tan) with its fill slice (green) above, the center column (orange) with the weight bank at its north edge](runs/img/top-r3-placed.png)
 
-The top as placed in run top-r2 (739.6 x 142.6 um).
+The top as placed in run top-r3 (739.6 x 142.6 um).
 
 The function, pipeline, clocks, resets, floorplan and budgets are in [the specification](doc/specification.rst),
 the ports and registers in [the interface specification](doc/interface.rst), and the review of the plan in
@@ -16,35 +16,36 @@ the ports and registers in [the interface specification](doc/interface.rst), and
 
 ## Status
 
-The design is **not signed off**. `mxu_tile` passes its whole sign-off run (SIGNOFF PASS, run tile-r2). The top
-`mxu` is synthesized and placed with the tile master placed eight times (run top-r2); its clock tree, routing, GDS and
-whole sign-off run are open, and so are the flat timing across the hierarchy and the top's IR drop. A trial
-global route of the placed top overflows on M6 over the inner tiles, and the top's estimated static drop (about
-23 mV) is over its 14 mV share (run top-r2). Each open item
-stands in [signoff/pending](signoff/pending). The RTL is not frozen yet.
+The design is **not signed off**. `mxu_tile` passes its whole sign-off run (SIGNOFF PASS, run tile-r3). The top
+`mxu` has been taken through its clock tree and global routing with the tile master placed eight times, with no
+overflow, but its detailed routing kept about 2,130 M5 spacing markers at the tile pins (run top-r3). The top
+therefore has no final database, GDS or whole sign-off run yet, and each open item stands with its figure in
+[signoff/pending](signoff/pending). Also open: the top's hold misses on the partial-sum capture registers and its
+setup misses on the width register and on the counter reads into `aclk` (no ECO stage has been run yet), the flat
+timing across the hierarchy (`make check-flat`) and the combined static drop of both levels (`make check-ir-total`),
+which both need the finished top. The RTL is not frozen, because the top's timing may still call for RTL changes.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | tile +33.9 ps signed off; top -4.0 ps at placement | tile-r2, top-r2 |
-| hold at FF, 10 ps uncertainty | hold slack >= 0 | tile +2.4 ps signed off; top not yet routed | tile-r2 |
-| `aclk` 500 MHz, synchronous | setup slack >= 0 | top +68.6 ps at placement | top-r1 |
-| modes `func` and `shift` (100 MHz) | both timed | tile: both pass sign-off | tile-r2 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | tile +27.5 ps signed off; top -32.6 ps after its clock tree | tile-r3, top-r3 |
+| hold at FF, 10 ps uncertainty | hold slack >= 0 | tile +7.5 ps signed off; top +1.5 ps after its clock tree, -76 ps with global routing parasitics | tile-r3, top-r3 |
+| `aclk` 500 MHz, synchronous | setup slack >= 0 | top -141 ps with global routing parasitics | top-r3 |
+| modes `func` and `shift` (100 MHz) | both timed | tile: both pass sign-off | tile-r3 |
 | link, result and AXI port budgets | 400, 450 and 1000 ps | held by the constraints; top early sign-off passes | CI |
 | reduction latency | <= 5 cycles | 4 register stages | `scripts/reduction_stages.py` |
 | issue bubbles | 0 | 0 (workload run, 4,797 cycles) | bench |
-| tile utilization | 58% | 57.7% placed | tile-r1 |
+| tile utilization | 58% | 64.1% after the clock tree and hold repair (57.7% placed in tile-r1) | tile-r3 |
 | channels between partitions | <= 12 um | 9.94 and 10.06 um | top-r2, `scripts/check_floorplan.py` |
-| outline | about 5:1 | 739.6 x 142.6 um (5.2:1) | top-r2 |
-| SLVT share | <= 25% at each level | tile 19.7%, top 0% | tile-r2, top-r1 |
-| static IR drop | 3% per rail: 1.0% tile, 2.0% top | tile 0.77%; top not yet run | tile-r2 |
-| layers | tile M1-M5, top M1-M7, M8-M9 power | tile routed on M2-M5 | tile-r2 |
-| cells | about 211,000 | tile 19,943 as placed and routed, top 43,749 placed: about 203,000 | tile-r2, top-r1 |
-| sign-off | SIGNOFF PASS at both levels | `mxu_tile` PASS; `mxu` open | tile-r2 |
+| outline | about 5:1 | 739.6 x 142.6 um (5.2:1) | top-r3 |
+| SLVT share | <= 25% at each level | tile 19.9%, top 0% | tile-r3, top-r3 |
+| static IR drop | 3% per rail: 1.0% tile, 2.0% top | tile 0.73%; top not yet measured | tile-r3 |
+| layers | tile M1-M5, top M1-M7, M8-M9 power | tile routed on M2-M5; top globally routed on M2-M7 | tile-r3, top-r3 |
+| cells | about 211,000 | tile 19,826 and top 54,210 after their clock trees: about 213,000 | tile-r3, top-r3 |
+| sign-off | SIGNOFF PASS at both levels | `mxu_tile` PASS; `mxu` not yet run whole (function checks pass) | tile-r3 |
 
-Timing at placement uses placement parasitics and ideal clocks. Every figure of the top rests on the SRAM's
-typical-only timing view with a 10% derate, so those are estimates.
+Every figure of the top rests on the SRAM's typical-only timing view with a 10% derate, so those are estimates.
 
 ## Tools
 
@@ -63,11 +64,12 @@ The project needs the machine's EDA tools and nothing from a package registry:
 
 | command | what it does |
 |---|---|
-| `scripts/ci.sh` | the test command, which `.ci/run` calls: the landing checks: function sign-off of both levels with mutants, the tile through placement, early sign-off of both levels, the floorplan and scan check and its bad-input test, the SLVT share and the reduction depth |
+| `scripts/ci.sh` | the test command, which `.ci/run` calls: the landing checks: function sign-off of both levels with coverage and mutants, the tile through placement, early sign-off of both levels, the floorplan and scan check, the SLVT share, the reduction depth, scan shift, the four-state reset simulation, the stuck clock-gate enable in capture, and each own check on its bad input |
 | `make mxu_tile-place` | tile synthesis, floorplan and placement (databases under `build/mxu_tile/`) |
 | `make tile` | the tile through GDS and its timing views |
 | `make mxu-place` | top synthesis, floorplan and placement with the tile as a macro |
-| `make check-scan-tile`, `check-scan-top`, `check-xreset`, `check-selftest` | scan shift through every chain, the four-state reset simulation, and those checks on bad inputs |
+| `make top` | the top through its clock tree, routing and GDS, on the finished tile's views |
+| `make check-scan-tile`, `check-scan-top`, `check-xreset`, `check-capture-fault`, `check-selftest` | scan shift through every chain, the four-state reset simulation, a stuck clock-gate enable seen in capture, and those checks on bad inputs |
 | `signoff run signoff/mxu_tile.toml` | the tile's whole sign-off run (about 9 minutes on 6 cores) |
 
 `build/` holds every result and is never committed; each stage is redone when the content of its inputs changes.
