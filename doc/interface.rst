@@ -48,7 +48,7 @@ port                  dir   width   description
 ``scan_en``           in    1       scan shift enable, also holds every clock gate open; 0 in functional mode
 ``test_mode``         in    1       test mode: reset synchronizers bypassed; 0 in functional mode
 ``scan_in``           in    24      scan chain inputs
-``scan_out``          out   24      scan chain outputs
+``scan_out``          out   24      scan chain outputs, observed in shift only
 ===================== ===== ======= =============================================================================
 
 Links

@@ -49,8 +49,10 @@ set_output_delay {*}$core -max 500 [get_ports scan_out[*]]
 set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
 # scan_en holds every scan flop on its data input here, so a scan input reaches no register. The tiles' timing
 # views keep their scan arcs for the shift mode, which times these paths at 10 ns, and would otherwise give them
-# the functional budget.
-set_false_path -from [get_ports scan_in[*]] -to [get_pins {g_slot*.u_tile/scan_in[*]}]
+# the functional budget. The tile pins are named as a through point, so that flat timing finds the same paths.
+set_false_path -from [get_ports scan_in[*]] -through [get_pins {g_slot*.u_tile/scan_in[*]}]
+# The chip observes scan_out in shift only (interface, test ports), where the shift constraints time it.
+set_false_path -to [get_ports scan_out[*]]
 
 # control interface
 set control [at_mean_arrival aclk]
