@@ -73,4 +73,5 @@ utilization         —               60.0%           61.5%
 
 The slack after the tree uses placement parasitics. With global routing parasitics the flow's report gives setup
 -141 ps on the counter reads into ``aclk`` and -109 ps on the width register, and hold -76 ps on the partial-sum
-capture registers. Not run: the ECO stage, flat timing, the top's scan shift on its routed netlist and its IR drop.
+capture registers. Scan shift through every chain passes on the tree's database (``make check-scan-top``, 24 chains
+of 125 to 1,708 stages). Not run: the ECO stage, flat timing on routed parasitics and the top's IR drop.
