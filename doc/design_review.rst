@@ -148,3 +148,13 @@ last column names the test or run that covers it. Test names are runs of the top
      - ``reset_release``: valid held high on every link and AXI channel across each reset's release at the
        minimum length, alone and together, with the edge of the first transfer, the single AXI response and the
        whole workload checked against the model
+   * - R19
+     - The tile's timing views were written with an ideal clock, so their arcs left the tile's own tree out (a
+       partial sum 51 ps after the clock pin at FF, against 196 ps with the tree), while the top's tree clocked each
+       tile early by that very insertion delay. The top then timed every tile port one insertion delay wrong: its
+       own timing counted each partial sum's launch about 150 ps early at FF, which gave about 4,000 hold misses of
+       up to 76 ps (top-r3), and it hid hold on the tile inputs, whose views asked for -77 ps of hold at FF where
+       the propagated view asks for +77 ps.
+     - serious
+     - The views are written from the finished tile with its clock propagated (specification, clock trees).
+     - flat timing across the hierarchy at SS and FF in both modes (``make check-flat``) against the top's own run

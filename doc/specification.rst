@@ -463,7 +463,10 @@ Clock trees
 
 Each tile has its own clock tree, built with the tile. Its timing views give the top the tile's internal insertion
 delay on its clock pin (240 to 267 ps at SS and 154 to 161 ps at FF in run tile-r3), and the top's tree reaches the
-tile pins early by that much, so that the tiles' registers are clocked with the top's own. The top's registers are
+tile pins early by that much, so that the tiles' registers are clocked with the top's own. The views are written
+from the finished tile with its clock propagated, so that every port arc counts the tile's tree as well: a partial
+sum leaves 196 ps after the tile's clock pin at FF, of which about 150 ps is the tree. Views with an ideal clock
+leave the tree out and would have the top time each tile port about one insertion delay wrong. The top's registers are
 therefore clocked about 660 ps after the ``clk`` pin at SS. The SRAMs' clock pins are taken off the clock net while
 the tree is built and are joined after it to the nearest leaf of the free-running tree, so that each SRAM is clocked
 like the registers that drive and take its pins. The ``aclk`` tree has no tile, so delay cells at its root bring

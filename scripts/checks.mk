@@ -57,3 +57,27 @@ check-selftest:
 	    --out $(CHECKS)/selftest/flat || failed=1; \
 	tests/checks/ir_bad_report.sh $(CHECKS)/selftest/ir || failed=1; \
 	if [ $$failed -eq 0 ]; then echo "$@: PASS"; else echo "$@: FAIL a bad input was not refused as expected"; exit 1; fi
+
+# The whole sign-off: both levels rebuilt to GDS, the sign-off command on each level, then the project's own checks
+# on the finished layouts. Every step runs, and the target fails if any of them failed. It takes hours.
+SIGNOFF_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+.PHONY: signoff
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory tile top || failed="$$failed build"; \
+	signoff run signoff/mxu_tile.toml || failed="$$failed signoff:mxu_tile"; \
+	signoff run signoff/mxu.toml || failed="$$failed signoff:mxu"; \
+	for check in check-scan-tile check-scan-top check-xreset check-capture-fault check-flat check-ir-total \
+	    check-selftest; do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	for level in mxu_tile mxu; do \
+	    openroad -python -exit -no_splash scripts/check_floorplan.py $$level $(BUILD)/$$level/placed.odb \
+	        --floorplan $(BUILD)/$$level/results/asap7/$$level/base/2_floorplan.odb \
+	        --config flow/$$level/config.mk || failed="$$failed floorplan:$$level"; \
+	    python3 scripts/slvt_share.py $(BUILD)/$$level/final.odb || failed="$$failed slvt:$$level"; \
+	done; \
+	python3 scripts/reduction_stages.py $(BUILD)/mxu/synth.v --liberty $(SIGNOFF_LIB)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib* \
+	    $(SIGNOFF_LIB)/asap7sc7p5t_*_RVT_SS_nldm_2*.lib* $(SIGNOFF_LIB)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib* \
+	    $(SIGNOFF_LIB)/fakeram_256x128.lib $(BUILD)/mxu_tile/mxu_tile_slow.lib || failed="$$failed reduction"; \
+	if [ -z "$$failed" ]; then echo "$@: PASS"; else echo "$@: FAIL$$failed"; exit 1; fi

@@ -64,7 +64,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # routing
 export FASTROUTE_TCL = flow/mxu/route.tcl
-export POST_GLOBAL_ROUTE_TCL = flow/common/connect.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/mxu/grt.tcl
 
 # finish
 export PRE_FINAL_REPORT_TCL = flow/mxu/final.tcl

@@ -80,7 +80,10 @@ utl::info FLW 935 [format "capture strips %.3f um wide for %.0f um2 of cells eac
 # the partial sums that cross the inner tiles. The top's flow therefore reads the tile's LEF without that
 # obstruction (flow/mxu/tile_lef.py), and the same rectangles become routing blockages over each placed tile. The
 # detailed router honours both alike. Windows are left over the tile's own M5 pins, so that they are reached from
-# M6, and the global router then counts every M6 track over the tiles.
+# M6, and the global router then counts every M6 track over the tiles. A blockage is wide metal to the router, which
+# keeps 72 nm from it (M5's spacing table above 25 nm of width): windows of 60 nm to each side of a pin left two
+# spacing markers at every weight pin in detailed routing. At 84 nm the pin keeps its spacing, and the neighbouring
+# tracks, which the tile's own wiring may use, stay closed.
 source $::env(WORK_HOME)/tile_m5.tcl
 set m5 [[$db getTech] findLayer M5]
 set tile_master [$db findMaster mxu_tile]
@@ -92,7 +95,7 @@ foreach mterm [$tile_master getMTerms] {
     foreach mpin [$mterm getMPins] {
         foreach box [$mpin getGeometry] {
             if {[$box getTechLayer] ne $m5} continue
-            lappend windows [list [expr {[$box xMin] - 60}] [expr {[$box xMax] + 60}]]
+            lappend windows [list [expr {[$box xMin] - 84}] [expr {[$box xMax] + 84}]]
             set pin_bottom [expr {min($pin_bottom, [$box yMin] - 200)}]
         }
     }

@@ -48,12 +48,11 @@ mxu-cts: mxu-place
 	    sh -c '$(top_orfs) do-cts && \
 	        $(top_orfs) run RUN_SCRIPT=flow/mxu/report.tcl RUN_LOG_NAME_STEM=4_2_report REPORT_STAGE=cts'
 
-# The repair after global routing is left out: with its buffers alone it took over 40 minutes on the partial-sum
-# hold misses of the top (about 4,000 endpoints, up to 56 ps, after the tree's own repair had met them with
-# placement parasitics). Those misses are repaired after routing instead.
+# The stock repair after global routing is replaced by flow/mxu/grt.tcl: the stock one bars the delay cells again
+# and repaired hold with buffers alone, which took over 40 minutes in top-r3.
 mxu-route: mxu-cts
 	@$(call stage,mxu,route) $(call results,mxu)/5_route.odb \
-	    $(call work,mxu)/cts.stamp $(call config,mxu) flow/common/connect.tcl -- \
+	    $(call work,mxu)/cts.stamp $(call config,mxu) flow/mxu/grt.tcl -- \
 	    $(top_orfs) do-route SKIP_INCREMENTAL_REPAIR=1
 
 # The tile's GDS is merged into the top's; the SRAM model has none, and its cells stay empty.
