@@ -231,7 +231,7 @@ def check_top(args, block):
         east = box.xMin() >= centre
         want = "R0" if east else "MY"
         check(tile.getOrient() == want, f"{tile.getName()} placed {tile.getOrient()} ({want} {'east' if east else 'west'} of the center)")
-        check(box.yMin() == block.getCoreArea().yMin(), f"{tile.getName()} on the south edge of the core")
+        check(box.yMin() == block.getDieArea().yMin(), f"{tile.getName()} on the south edge of the die")
     masters = {t.getMaster().getName() for t in tiles}
     check(len(masters) == 1, "one tile master")
     weight = [b for b in banks if "wgt" in b.getName()]

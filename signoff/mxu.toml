@@ -1,6 +1,7 @@
 include = ["signoff/mxu.limits.toml", "flow/mxu/bumps.toml"]
 design = "design.json"
 related_clocks = [["clk", "aclk"]]
+patience = 3
 
 [files]
 synth = "build/mxu/synth.v"

@@ -68,8 +68,11 @@ source flow/mxu/flow.sdc
 estimate_parasitics -placement
 
 # The tree clocks the top's registers late enough to meet the tiles' own insertion delay, so the aclk tree, which
-# has no tile, is delayed at its root by delay cells until its registers are clocked with the clk registers, since
-# the two clocks are related and their crossings are ordinary paths.
+# has no tile, is delayed at its root until its registers are clocked with the clk registers, since the two clocks
+# are related and their crossings are ordinary paths. The delay is made of the tree's own buffer, so that it scales
+# with the clk tree from corner to corner: six delay cells (HB4xp67) in top-r4 put the aclk registers 35 ps after
+# the clk registers at SS but about 100 ps before them at FF, and hold repair then put 470 ps of delay cells on the
+# command pulse into the core counters, which missed setup by 38 ps.
 proc mean_latency {clock} {
     set sum 0.0
     set count 0
@@ -87,9 +90,9 @@ proc mean_latency {clock} {
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 set core_latency [mean_latency clk]
 set delays 0
-while {[mean_latency aclk] < $core_latency - 20 && $delays < 40} {
+while {[mean_latency aclk] < $core_latency - 13 && $delays < 60} {
     incr delays
-    insert_buffer -net [get_nets s_axi_aclk] -buffer_cell HB4xp67_ASAP7_75t_R \
+    insert_buffer -net [get_nets s_axi_aclk] -buffer_cell BUFx24_ASAP7_75t_L \
         -buffer_name aclk_delay_$delays -net_name aclk_delay_net_$delays
     estimate_parasitics -placement
 }

@@ -136,3 +136,20 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 937 "$blockages M5 blockages over the tiles, with [llength $windows] pin windows each"
+
+# The die's south and north edges carry no row. A supply rail on the die's edge is cut to half its width, too
+# narrow for a via, so in top-r4 the south rail (VSS) was joined to nothing and the 548 cells of the first row had
+# no ground. The tiles and banks still stand on those edges.
+set die [$block getDieArea]
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]} {
+        odb::dbRow_destroy $row
+        incr removed
+    }
+}
+if {$removed != 2} {
+    utl::error FLW 938 "expected one row on each of the die's south and north edges, found $removed"
+}
+utl::info FLW 939 "rows on the die's south and north edges removed"

@@ -10,8 +10,8 @@ TOP_PLACE := flow/mxu/scan_enable.tcl flow/mxu/post_place.tcl
 TOP_REPORTS := flow/common/report.tcl flow/mxu/report.tcl flow/mxu/picture.py
 top_orfs = $(call orfs,mxu) $(TOP_VIEWS)
 
-.PHONY: top mxu-synth mxu-floorplan mxu-place mxu-cts mxu-route mxu-finish clean-mxu
-top: mxu-finish
+.PHONY: top mxu-synth mxu-floorplan mxu-place mxu-cts mxu-route mxu-finish mxu-eco clean-mxu
+top: mxu-eco
 
 mxu-synth: mxu_tile-views
 	@$(call stage,mxu,synth) $(call results,mxu)/1_synth.odb \
@@ -55,11 +55,24 @@ mxu-route: mxu-cts
 	    $(call work,mxu)/cts.stamp $(call config,mxu) flow/mxu/grt.tcl -- \
 	    $(top_orfs) do-route SKIP_INCREMENTAL_REPAIR=1
 
-# The tile's GDS is merged into the top's; the SRAM model has none, and its cells stay empty.
+# The finish stage keeps its database and parasitics as the ECO's starting point.
 mxu-finish: mxu-route
-	@$(call stage,mxu,finish) $(call work,mxu)/final.gds \
-	    $(call work,mxu)/route.stamp $(call config,mxu) flow/mxu/final.tcl $(call work,mxu_tile)/finish.stamp -- \
-	    sh -c '$(top_orfs) do-finish do-gds && \
+	@$(call stage,mxu,finish) $(call work,mxu)/routed.odb \
+	    $(call work,mxu)/route.stamp $(call config,mxu) flow/mxu/final.tcl -- \
+	    sh -c '$(top_orfs) do-finish && \
+	        cp $(call results,mxu)/6_final.spef $(call work,mxu)/routed.spef && \
+	        cp $(call results,mxu)/6_final.odb $(call work,mxu)/routed.odb'
+
+# The ECO repairs setup and hold on the routed database with its extracted parasitics (flow/mxu/eco.tcl); the final
+# report then extracts it again, and the tile's GDS is merged into the top's. The SRAM model has no GDS, and its
+# cells stay empty.
+ECO_MARGINS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=3
+mxu-eco: mxu-finish
+	@$(call stage,mxu,eco) $(call work,mxu)/final.gds \
+	    $(call work,mxu)/finish.stamp $(call config,mxu) $(TOP_SDC) flow/mxu/eco.tcl flow/mxu/route.tcl \
+	    flow/mxu/final.tcl $(call work,mxu_tile)/finish.stamp -- \
+	    sh -c '$(top_orfs) run RUN_SCRIPT=flow/mxu/eco.tcl RUN_LOG_NAME_STEM=7_eco $(ECO_MARGINS) && \
+	        $(top_orfs) do-6_final.sdc do-6_report do-gds && \
 	        cp $(call results,mxu)/6_final.odb $(call work,mxu)/final.odb && \
 	        cp $(call results,mxu)/6_final.gds $(call work,mxu)/final.gds'
 
