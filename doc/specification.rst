@@ -489,3 +489,13 @@ reduction            four register stages to the result port register (limit fiv
 link inputs          400 ps of input delay on ``act_`` and ``wgt_``, 450 ps on ``res_``, 1.0 ns on ``s_axi_``
 SLVT                 at most 25% of cells at each level
 ==================== ===========================================================================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit b305103, the last change to ``rtl/``. The routed top of run top-r4 and its sign-off run
+called for no RTL change: every miss there came from the flow (see that run's record). Function sign-off on the
+frozen RTL reaches 100% of lines and branches in the tile and 99.5% of lines and 99.3% of branches in the top (the
+function checks of ``signoff run`` at both levels on this RTL, and the top's whole run of top-r4), and coverage
+runs in CI from here on. A later change to ``rtl/`` needs a reason from a report, a review item or a
+failing test, named in its commit.

@@ -31,3 +31,30 @@ name = "mxu_tile"
 lef = "build/mxu_tile/mxu_tile.lef"
 gds = "build/mxu_tile/final.gds"
 lib = { slow = "build/mxu_tile/mxu_tile_slow.lib", typical = "build/mxu_tile/mxu_tile_typical.lib", fast = "build/mxu_tile/mxu_tile_fast.lib" }
+
+# The final netlist's structure
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the responses are OKAY (0) or SLVERR (2), so bit 0 of each is always 0 (interface specification, ports)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the registers are 32 bits wide at word-aligned addresses, and address bits 1:0 are ignored (interface specification, control registers)"
+
+# Each reset pin asserts asynchronously and is released through its domain's two-stage synchronizer; in test mode
+# the synchronizer is bypassed and the tester drives the pin as an ordinary input (specification, resets).
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.second_stage"]
+modes = ["func"]
+reason = "rst_n is released through the clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["s_axi_aresetn"]
+to = ["u_control_reset_sync.first_stage", "u_control_reset_sync.second_stage"]
+modes = ["func"]
+reason = "s_axi_aresetn is released through the aclk reset synchronizer"

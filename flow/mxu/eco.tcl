@@ -11,6 +11,8 @@ set ::clock_tree_built 1
 source flow/mxu/flow.sdc
 set_propagated_clock [all_clocks]
 source flow/mxu/final.tcl
+# wire values for the nets that the repair makes or changes
+source flow/mxu/rc.tcl
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(WORK_HOME)/routed.spef
 }
@@ -45,8 +47,47 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3
 remove_fillers
 source flow/mxu/route.tcl
 global_route -start_incremental
+
+# Every input port meets a buffer first. In top-r4 one scan input went straight to its chain's first flop.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    if {![llength $loads]} continue
+    incr port_buffers
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R \
+        -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
+}
+utl::info FLW 964 "$port_buffers input ports buffered"
+
+# Slew that routing made longer than global routing foresaw: 165 pins of top-r4 were over the 320 ps limit at SS,
+# mostly on the buffered partial-sum wires.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5 -verbose
+
+# repair_timing -hold can leave a few endpoints (RSZ-0064). Each gets a delay cell at its own pin, if its setup
+# slack allows, up to three each.
+set inserted 0
+for {set round 0} {$round < 3} {incr round} {
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+        set pin [get_property $path endpoint]
+        if {[get_property $pin direction] ne "input"} continue
+        if {[get_property $pin slack_max] < 80} continue
+        lappend ends [get_full_name $pin]
+    }
+    if {![llength $ends]} break
+    foreach name $ends {
+        incr inserted
+        insert_buffer -load_pins [get_pins $name] -buffer_cell HB2xp67_ASAP7_75t_R \
+            -buffer_name eco_hold_$inserted -net_name eco_hold_net_$inserted
+    }
+}
+utl::info FLW 963 "$inserted delay cells at hold endpoints that repair_timing left"
 detailed_placement
 check_placement -verbose
 
@@ -72,6 +113,16 @@ if {![design_is_routed]} {
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
+
+# The top was routed with the tile's M5 obstruction as routing blockages over each copy (flow/mxu/macros.tcl). The
+# finished database gets that obstruction back on the tile master, so that the master matches the tile's own LEF.
+source $::env(WORK_HOME)/tile_m5.tcl
+set tile_master [[ord::get_db] findMaster mxu_tile]
+set m5 [[[ord::get_db] getTech] findLayer M5]
+foreach box $tile_m5_boxes {
+    lassign $box x1 y1 x2 y2
+    odb::dbBox_create $tile_master $m5 $x1 $y1 $x2 $y2
+}
 
 # the final report extracts every net again and reports the slack that the ECO left
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -69,7 +69,7 @@ mxu-finish: mxu-route
 ECO_MARGINS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=3
 mxu-eco: mxu-finish
 	@$(call stage,mxu,eco) $(call work,mxu)/final.gds \
-	    $(call work,mxu)/finish.stamp $(call config,mxu) $(TOP_SDC) flow/mxu/eco.tcl flow/mxu/route.tcl \
+	    $(call work,mxu)/finish.stamp $(call config,mxu) $(TOP_SDC) flow/mxu/eco.tcl flow/mxu/route.tcl flow/mxu/rc.tcl \
 	    flow/mxu/final.tcl $(call work,mxu_tile)/finish.stamp -- \
 	    sh -c '$(top_orfs) run RUN_SCRIPT=flow/mxu/eco.tcl RUN_LOG_NAME_STEM=7_eco $(ECO_MARGINS) && \
 	        $(top_orfs) do-6_final.sdc do-6_report do-gds && \

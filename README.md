@@ -17,22 +17,26 @@ the ports and registers in [the interface specification](doc/interface.rst), and
 ## Status
 
 The design is **not signed off**. `mxu_tile` passes its whole sign-off run (SIGNOFF PASS, run tile-r3). The top
-`mxu` has been taken through its clock tree and global routing with the tile master placed eight times, with no
-overflow, but its detailed routing kept about 2,130 M5 spacing markers at the tile pins (run top-r3). The top
-therefore has no final database, GDS or whole sign-off run yet, and each open item stands with its figure in
-[signoff/pending](signoff/pending). Also open: the top's hold misses on the partial-sum capture registers and its
-setup misses on the width register and on the counter reads into `aclk` (no ECO stage has been run yet), the flat
-timing across the hierarchy (`make check-flat`) and the combined static drop of both levels (`make check-ir-total`),
-which both need the finished top. The RTL is not frozen, because the top's timing may still call for RTL changes.
+`mxu` was routed clean with the tile master placed eight times and signed off whole for the first time in run
+top-r4 (SIGNOFF FAIL): design, bench, coverage, mutants, gate simulation, equivalence, placement, routing, power, DRC,
+levels and the timing constraints passed; open were setup (-37.9 ps) and hold (-19.7 ps) before any ECO, slew, the
+clock skew at port registers (122 ps against 50 ps) and clock slew at TT, the first row's VSS rail on the die's edge
+(grid, LVS), the static drop at the tile copies (3.69% against 2%), the tile master's M5 obstruction, and three
+configuration entries. Each stands with its figure in [signoff/pending](signoff/pending), with the fix that followed
+in [the run's record](runs/top-r4.rst). Flat timing across the hierarchy (`make check-flat`) and the combined static
+drop of both levels (`make check-ir-total`) need the finished top of the next run.
+
+The RTL is frozen at commit b305103 (specification, RTL freeze): the top's runs called for no RTL change, and
+coverage is 100% of lines and branches in the tile and 99.5% and 99.3% in the top.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | tile +27.5 ps signed off; top -32.6 ps after its clock tree | tile-r3, top-r3 |
-| hold at FF, 10 ps uncertainty | hold slack >= 0 | tile +7.5 ps signed off; top +1.5 ps after its clock tree, -76 ps with global routing parasitics | tile-r3, top-r3 |
-| `aclk` 500 MHz, synchronous | setup slack >= 0 | top -141 ps with global routing parasitics | top-r3 |
-| modes `func` and `shift` (100 MHz) | both timed | tile: both pass sign-off | tile-r3 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | tile +27.5 ps signed off; top -37.9 ps in sign-off before an ECO (7 endpoints) | tile-r3, top-r4 |
+| hold at FF, 10 ps uncertainty | hold slack >= 0 | tile +7.5 ps signed off; top -19.7 ps in sign-off before an ECO (234 endpoints) | tile-r3, top-r4 |
+| `aclk` 500 MHz, synchronous | setup slack >= 0 | top: worst `aclk` endpoint +100 ps with the flow's extracted parasitics | top-r4 |
+| modes `func` and `shift` (100 MHz) | both timed | tile: both pass sign-off; top: both timed, hold misses in both | tile-r3, top-r4 |
 | link, result and AXI port budgets | 400, 450 and 1000 ps | held by the constraints; top early sign-off passes | CI |
 | reduction latency | <= 5 cycles | 4 register stages | `scripts/reduction_stages.py` |
 | issue bubbles | 0 | 0 (workload run, 4,797 cycles) | bench |
@@ -40,10 +44,10 @@ which both need the finished top. The RTL is not frozen, because the top's timin
 | channels between partitions | <= 12 um | 9.94 and 10.06 um | top-r2, `scripts/check_floorplan.py` |
 | outline | about 5:1 | 739.6 x 142.6 um (5.2:1) | top-r3 |
 | SLVT share | <= 25% at each level | tile 19.9%, top 0% | tile-r3, top-r3 |
-| static IR drop | 3% per rail: 1.0% tile, 2.0% top | tile 0.73%; top not yet measured | tile-r3 |
-| layers | tile M1-M5, top M1-M7, M8-M9 power | tile routed on M2-M5; top globally routed on M2-M7 | tile-r3, top-r3 |
-| cells | about 211,000 | tile 19,826 and top 54,210 after their clock trees: about 213,000 | tile-r3, top-r3 |
-| sign-off | SIGNOFF PASS at both levels | `mxu_tile` PASS; `mxu` not yet run whole (function checks pass) | tile-r3 |
+| static IR drop | 3% per rail: 1.0% tile, 2.0% top | tile 0.73%; top VDD 3.69% at the tile copies (standard cells 1.47%), VSS not measured | tile-r3, top-r4 |
+| layers | tile M1-M5, top M1-M7, M8-M9 power | tile routed on M2-M5; top routed on M2-M7 | tile-r3, top-r4 |
+| cells | about 211,000 | tile 19,826 and top 49,960 after their clock trees: about 209,000 | tile-r3, top-r4 |
+| sign-off | SIGNOFF PASS at both levels | `mxu_tile` PASS; `mxu` FAIL, see the status above | tile-r3, top-r4 |
 
 Every figure of the top rests on the SRAM's typical-only timing view with a 10% derate, so those are estimates.
 
@@ -68,8 +72,11 @@ The project needs the machine's EDA tools and nothing from a package registry:
 | `make mxu_tile-place` | tile synthesis, floorplan and placement (databases under `build/mxu_tile/`) |
 | `make tile` | the tile through GDS and its timing views |
 | `make mxu-place` | top synthesis, floorplan and placement with the tile as a macro |
-| `make top` | the top through its clock tree, routing and GDS, on the finished tile's views |
+| `make top` | the top through its clock tree, routing, the ECO on the routed database (`flow/mxu/eco.tcl`) and GDS, on the finished tile's views |
 | `make check-scan-tile`, `check-scan-top`, `check-xreset`, `check-capture-fault`, `check-selftest` | scan shift through every chain, the four-state reset simulation, a stuck clock-gate enable seen in capture, and those checks on bad inputs |
 | `signoff run signoff/mxu_tile.toml` | the tile's whole sign-off run (about 9 minutes on 6 cores) |
+| `signoff run signoff/mxu.toml` | the top's whole sign-off run (about 50 minutes on 6 cores, most of it DRC); it needs the tile's passing run under `build/signoff/mxu_tile` |
+| `make signoff` | both levels rebuilt to GDS, the sign-off command on each, and every check of the project's own on the finished layouts; it takes hours |
+| `scripts/layout_picture.py` | the layout pictures of the run records, from a GDS (run with `$PYTHON_EXE`) |
 
 `build/` holds every result and is never committed; each stage is redone when the content of its inputs changes.
