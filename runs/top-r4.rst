@@ -110,3 +110,20 @@ Causes and the fixes that followed:
   24.8 to 25.9 mV, at a single node at its centre in the analysis's voltage file (which lists one node for each
   instance). How the analysis spreads a hardened block's current over its M5 supply pins was not examined, and the
   grid was not changed.
+
+Flat timing
+===========
+
+``scripts/flat_timing/flat_timing.py`` on this run's netlist and parasitics and tile-r3's, both netlists linked flat
+with each tile copy's parasitics (worst slack in ps)::
+
+    mode   corner     setup      hold  tile hold     alone  sign-off  entering   leaving
+    func   SS        -37.95    -11.95      30.49     30.50     30.50     45.48     20.28
+    shift  SS       1528.71    -11.95      30.49     30.50     30.50     45.48     20.28
+    func   FF        180.95    -21.92       7.51      7.51      7.51     32.28      2.43
+    shift  FF       1762.11    -21.92       7.51      7.51      7.51     32.28      2.43
+
+The flat setup equals the sign-off run's (-37.95 ps against -37.949 ps) and the flat hold at FF is 2.2 ps worse than
+its -19.7 ps, so the top now times the tile ports as the flat design does (design review R19). Paths inside the
+tiles keep their own slack in every copy; the partial sums leaving the tiles keep +2.43 ps of hold at FF. The check
+failed on the top's own misses, which the ECO stage is for.
