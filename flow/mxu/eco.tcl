@@ -42,6 +42,14 @@ proc report_slack {label} {
 report_slack "routed"
 set before [net_pins $block]
 
+# Cells that the ECO does not make or resize stay where they are: they are locked around detailed placement.
+set placed_before {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        dict set placed_before [$inst getName] [[$inst getMaster] getName]
+    }
+}
+
 # The delay cells serve hold with fewer cells than buffers; the platform bars them by default.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 remove_fillers
@@ -55,7 +63,7 @@ foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
     set loads [$net getITerms]
-    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
     if {![llength $loads]} continue
     incr port_buffers
     insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R \
@@ -88,7 +96,18 @@ for {set round 0} {$round < 3} {incr round} {
     }
 }
 utl::info FLW 963 "$inserted delay cells at hold endpoints that repair_timing left"
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 set after [net_pins $block]
@@ -106,6 +125,9 @@ utl::info FLW 961 "$rerouted nets touched by the repair are routed again"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 set_propagated_clock [all_clocks]
+# Pin access again for the cells that moved or are new: in the first trial the router stopped on a moved flop's
+# scan enable pin without an access point (DRT-1231).
+pin_access
 detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
 if {![design_is_routed]} {
     utl::error FLW 962 "the ECO left nets unrouted"

@@ -17,14 +17,16 @@ the ports and registers in [the interface specification](doc/interface.rst), and
 ## Status
 
 The design is **not signed off**. `mxu_tile` passes its whole sign-off run (SIGNOFF PASS, run tile-r3). The top
-`mxu` was routed clean with the tile master placed eight times and signed off whole for the first time in run
-top-r4 (SIGNOFF FAIL): design, bench, coverage, mutants, gate simulation, equivalence, placement, routing, power, DRC,
-levels and the timing constraints passed; open were setup (-37.9 ps) and hold (-19.7 ps) before any ECO, slew, the
-clock skew at port registers (122 ps against 50 ps) and clock slew at TT, the first row's VSS rail on the die's edge
-(grid, LVS), the static drop at the tile copies (3.69% against 2%), the tile master's M5 obstruction, and three
-configuration entries. Each stands with its figure in [signoff/pending](signoff/pending), with the fix that followed
-in [the run's record](runs/top-r4.rst). Flat timing across the hierarchy (`make check-flat`) and the combined static
-drop of both levels (`make check-ir-total`) need the finished top of the next run.
+`mxu`, with the tile master placed eight times, routes clean and was signed off whole in runs top-r4 and top-r5,
+both SIGNOFF FAIL. In top-r5, before its ECO, 20 checks passed, DRC, LVS, grid, equivalence, gate simulation and
+levels among them; open are setup (-57.1 ps, one scan input path) and hold (-16.3 ps at FF, 244 endpoints), slew at
+164 pins, the clock skew at four port registers (52.7 ps against 50 ps), clock pin slew at TT (134 ps against 60
+ps), the static drop at the tile copies (VSS 5.81%, VDD 3.69% against 2%) and the tile master's M5 obstruction,
+which the ECO stage puts back. The ECO stage (`flow/mxu/eco.tcl`) is written and its first run stopped in detailed
+routing (DRT-1231); its second had not finished when this was written. Each open item stands with its figure in
+[signoff/pending](signoff/pending) and the runs' records in [runs/](runs/runs.rst). Flat timing across the
+hierarchy (`make check-flat`) ran on top-r4 and matches the top's own timing within 2.2 ps; the combined static
+drop of both levels (`make check-ir-total`) has not run on top-r5.
 
 The RTL is frozen at commit b305103 (specification, RTL freeze): the top's runs called for no RTL change, and
 coverage is 100% of lines and branches in the tile and 99.5% and 99.3% in the top.
@@ -33,8 +35,8 @@ coverage is 100% of lines and branches in the tile and 99.5% and 99.3% in the to
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | tile +27.5 ps signed off; top -37.9 ps in sign-off before an ECO (7 endpoints) | tile-r3, top-r4 |
-| hold at FF, 10 ps uncertainty | hold slack >= 0 | tile +7.5 ps signed off; top -19.7 ps in sign-off before an ECO (234 endpoints) | tile-r3, top-r4 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | tile +27.5 ps signed off; top -57.1 ps in sign-off before an ECO (1 endpoint) | tile-r3, top-r5 |
+| hold at FF, 10 ps uncertainty | hold slack >= 0 | tile +7.5 ps signed off; top -16.3 ps in sign-off before an ECO (244 endpoints) | tile-r3, top-r5 |
 | `aclk` 500 MHz, synchronous | setup slack >= 0 | top: worst `aclk` endpoint +100 ps with the flow's extracted parasitics | top-r4 |
 | modes `func` and `shift` (100 MHz) | both timed | tile: both pass sign-off; top: both timed, hold misses in both | tile-r3, top-r4 |
 | link, result and AXI port budgets | 400, 450 and 1000 ps | held by the constraints; top early sign-off passes | CI |
@@ -44,10 +46,10 @@ coverage is 100% of lines and branches in the tile and 99.5% and 99.3% in the to
 | channels between partitions | <= 12 um | 9.94 and 10.06 um | top-r2, `scripts/check_floorplan.py` |
 | outline | about 5:1 | 739.6 x 142.6 um (5.2:1) | top-r3 |
 | SLVT share | <= 25% at each level | tile 19.9%, top 0% | tile-r3, top-r3 |
-| static IR drop | 3% per rail: 1.0% tile, 2.0% top | tile 0.73%; top VDD 3.69% at the tile copies (standard cells 1.47%), VSS not measured | tile-r3, top-r4 |
+| static IR drop | 3% per rail: 1.0% tile, 2.0% top | tile 0.73%; top VDD 3.69% and VSS 5.81% at the tile copies (standard cells 1.47% in top-r4) | tile-r3, top-r4, top-r5 |
 | layers | tile M1-M5, top M1-M7, M8-M9 power | tile routed on M2-M5; top routed on M2-M7 | tile-r3, top-r4 |
 | cells | about 211,000 | tile 19,826 and top 49,960 after their clock trees: about 209,000 | tile-r3, top-r4 |
-| sign-off | SIGNOFF PASS at both levels | `mxu_tile` PASS; `mxu` FAIL, see the status above | tile-r3, top-r4 |
+| sign-off | SIGNOFF PASS at both levels | `mxu_tile` PASS; `mxu` FAIL, see the status above | tile-r3, top-r5 |
 
 Every figure of the top rests on the SRAM's typical-only timing view with a 10% derate, so those are estimates.
 
