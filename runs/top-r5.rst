@@ -55,5 +55,6 @@ none left), buffered one input port, and routed 3,456 nets again; its detailed r
     [ERROR DRT-1231] Pin u_result/g_entry\[3\].word\[10\]$_DFF_P_/SE does not have access point
 
 on a flop that detailed placement had moved. The stage now locks every cell that it neither makes nor resizes
-around detailed placement, and runs pin access again before routing. Its second run had not finished when this
-record was written, so top-r5 has no ECO result and no final database yet.
+around detailed placement, and runs pin access again before routing. Its second run routed 1,601 nets again instead
+of 3,456, and stopped on DRT-1231 too. So top-r5 has no ECO result and no final database; the next step is to
+destroy the wires of the nets named by DRT-1231 as well and route again.

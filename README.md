@@ -22,8 +22,8 @@ both SIGNOFF FAIL. In top-r5, before its ECO, 20 checks passed, DRC, LVS, grid, 
 levels among them; open are setup (-57.1 ps, one scan input path) and hold (-16.3 ps at FF, 244 endpoints), slew at
 164 pins, the clock skew at four port registers (52.7 ps against 50 ps), clock pin slew at TT (134 ps against 60
 ps), the static drop at the tile copies (VSS 5.81%, VDD 3.69% against 2%) and the tile master's M5 obstruction,
-which the ECO stage puts back. The ECO stage (`flow/mxu/eco.tcl`) is written and its first run stopped in detailed
-routing (DRT-1231); its second had not finished when this was written. Each open item stands with its figure in
+which the ECO stage puts back. The ECO stage (`flow/mxu/eco.tcl`) is written and both of its runs stopped in detailed
+routing on a pin without an access point (DRT-1231), so the top has no final database yet. Each open item stands with its figure in
 [signoff/pending](signoff/pending) and the runs' records in [runs/](runs/runs.rst). Flat timing across the
 hierarchy (`make check-flat`) ran on top-r4 and matches the top's own timing within 2.2 ps; the combined static
 drop of both levels (`make check-ir-total`) has not run on top-r5.
