@@ -1,5 +1,8 @@
-# ECO on the routed top: setup and hold repaired with the layout's own extracted parasitics, then only the nets
-# whose pins changed or moved are routed again.
+# ECO on the routed top: the power grid is rebuilt from flow/mxu/pdn.tcl, clock leaf buffers far from their sinks
+# are moved to them, setup, hold and slew are repaired with the layout's own extracted parasitics, and the design is
+# routed again. With ECO_REROUTE = touched only the nets whose pins changed or moved lose their wires; with
+# ECO_REROUTE = all every signal wire is removed and global and detailed routing run again from the start. In
+# top-r5 the touched-nets mode stopped twice in detailed routing with DRT-1231 on a pin of a net it had not touched.
 #
 # Reads the finish stage's database and parasitics (routed.odb, routed.spef under WORK_HOME) and writes the
 # stage's 6_1_fill.odb, from which the final report and the GDS are made again. Each run starts from the same
@@ -53,8 +56,61 @@ foreach inst [$block getInsts] {
 # The delay cells serve hold with fewer cells than buffers; the platform bars them by default.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 remove_fillers
+set reroute_all [expr {$::env(ECO_REROUTE) eq "all"}]
+
+# The grid again from flow/mxu/pdn.tcl, so that a database routed with an older grid gets the current one. On a
+# database whose floorplan already had this grid the result is the same grid.
+if {$reroute_all} {
+    pdngen -ripup
+    source $::env(PDN_TCL)
+    pdngen
+    utl::info FLW 965 "power grid rebuilt from $::env(PDN_TCL)"
+}
+
 source flow/mxu/route.tcl
-global_route -start_incremental
+if {!$reroute_all} {
+    global_route -start_incremental
+}
+
+# Clock leaf buffers whose registers lie mostly elsewhere: in top-r5 the gated weight-word tree had its last level
+# near its clock gate, up to 67 um from its registers, which gave 134 ps of clock slew at TT against 60. Each leaf
+# buffer whose registers' centre lies more than 10 um away moves to that centre; the parent net takes the long wire.
+set moved {}
+if {$reroute_all} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set buffer [$driver getInst]
+        if {![string match clkbuf_* [$buffer getName]]} continue
+        set count 0
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach term [$net getITerms] {
+            if {$term eq $driver} continue
+            set inst [$term getInst]
+            if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+            set box [$inst getBBox]
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr count
+        }
+        if {$count < 4} continue
+        set box [$buffer getBBox]
+        set centre_x [expr {$sum_x / $count}]
+        set centre_y [expr {$sum_y / $count}]
+        set half_x [expr {([$box xMax] - [$box xMin]) / 2.0}]
+        set half_y [expr {([$box yMax] - [$box yMin]) / 2.0}]
+        set offset [expr {abs($centre_x - [$box xMin] - $half_x) + abs($centre_y - [$box yMin] - $half_y)}]
+        if {$offset <= 10.0 * [$block getDbUnitsPerMicron]} continue
+        $buffer setLocation [expr {round($centre_x - $half_x)}] [expr {round($centre_y - $half_y)}]
+        $buffer setPlacementStatus PLACED
+        lappend moved [$buffer getName]
+        utl::info FLW 966 [format "%s moved %.1f um to the centre of its %d registers" [$buffer getName] \
+            [expr {$offset / [$block getDbUnitsPerMicron]}] $count]
+    }
+    utl::info FLW 967 "[llength $moved] clock leaf buffers moved"
+}
 
 # Every input port meets a buffer first. In top-r4 one scan input went straight to its chain's first flop.
 set port_buffers 0
@@ -99,7 +155,8 @@ utl::info FLW 963 "$inserted delay cells at hold endpoints that repair_timing le
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq [[$inst getMaster] getName]} {
+    if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq [[$inst getMaster] getName] &&
+        $name ni $moved} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -113,7 +170,7 @@ check_placement -verbose
 set after [net_pins $block]
 set rerouted 0
 dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    if {!$reroute_all && [dict exists $before $name] && [dict get $before $name] eq $pins} continue
     set net [$block findNet $name]
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -121,8 +178,14 @@ dict for {name pins} $after {
     }
     incr rerouted
 }
-utl::info FLW 961 "$rerouted nets touched by the repair are routed again"
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+if {$reroute_all} {
+    utl::info FLW 961 "all $rerouted signal nets are routed again"
+    set grt_args [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : "-congestion_iterations 30 -verbose"}]
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$grt_args
+} else {
+    utl::info FLW 961 "$rerouted nets touched by the repair are routed again"
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+}
 
 set_propagated_clock [all_clocks]
 # Pin access again for the cells that moved or are new: in the first trial the router stopped on a moved flop's
