@@ -22,8 +22,11 @@ both SIGNOFF FAIL. In top-r5, before its ECO, 20 checks passed, DRC, LVS, grid, 
 levels among them; open are setup (-57.1 ps, one scan input path) and hold (-16.3 ps at FF, 244 endpoints), slew at
 164 pins, the clock skew at four port registers (52.7 ps against 50 ps), clock pin slew at TT (134 ps against 60
 ps), the static drop at the tile copies (VSS 5.81%, VDD 3.69% against 2%) and the tile master's M5 obstruction,
-which the ECO stage puts back. The ECO stage (`flow/mxu/eco.tcl`) is written and both of its runs stopped in detailed
-routing on a pin without an access point (DRT-1231), so the top has no final database yet. Each open item stands with its figure in
+which the ECO stage puts back. The ECO stage (`flow/mxu/eco.tcl`) routing only the touched nets stopped twice in detailed
+routing on a pin without an access point (DRT-1231). It now rebuilds the supply grid, whose M8 straps now lie at the
+tiles' feed points (a trial of the supply analysis on top-r5's database read VDD 1.93% and VSS 1.96%), moves far
+clock leaf buffers to their registers, and routes every net again; in top-r6 that routing passed the old stopping
+point and was at 9 markers after 38 iterations when recorded, so the top has no final database yet. Each open item stands with its figure in
 [signoff/pending](signoff/pending) and the runs' records in [runs/](runs/runs.rst). Flat timing across the
 hierarchy (`make check-flat`) ran on top-r4 and matches the top's own timing within 2.2 ps; the combined static
 drop of both levels (`make check-ir-total`) has not run on top-r5.
@@ -46,7 +49,7 @@ coverage is 100% of lines and branches in the tile and 99.5% and 99.3% in the to
 | channels between partitions | <= 12 um | 9.94 and 10.06 um | top-r2, `scripts/check_floorplan.py` |
 | outline | about 5:1 | 739.6 x 142.6 um (5.2:1) | top-r3 |
 | SLVT share | <= 25% at each level | tile 19.9%, top 0% | tile-r3, top-r3 |
-| static IR drop | 3% per rail: 1.0% tile, 2.0% top | tile 0.73%; top VDD 3.69% and VSS 5.81% at the tile copies (standard cells 1.47% in top-r4) | tile-r3, top-r4, top-r5 |
+| static IR drop | 3% per rail: 1.0% tile, 2.0% top | tile 0.73%; top VDD 3.69% and VSS 5.81% at the tile copies (standard cells 1.47% in top-r4 with the tiles' power at zero); trial with the rebuilt grid on top-r5's database VDD 1.93%, VSS 1.96% | tile-r3, top-r4, top-r5, top-r6 |
 | layers | tile M1-M5, top M1-M7, M8-M9 power | tile routed on M2-M5; top routed on M2-M7 | tile-r3, top-r4 |
 | cells | about 211,000 | tile 19,826 and top 49,960 after their clock trees: about 209,000 | tile-r3, top-r4 |
 | sign-off | SIGNOFF PASS at both levels | `mxu_tile` PASS; `mxu` FAIL, see the status above | tile-r3, top-r5 |
