@@ -4,7 +4,7 @@ top-r6: ECO stage with the grid rebuilt and a full reroute
 
 The ECO stage of commit 617ea05 (``flow/mxu/eco.tcl`` with ``ECO_REROUTE=all``, ``ECO_SETUP_MARGIN=8``,
 ``ECO_HOLD_MARGIN=6``, 8 threads) on top-r5's routed database (``routed.odb`` and ``routed.spef`` of the finish
-stage). The stage started at 14:43; this record was written while its detailed routing was still iterating, so
+stage). The stage started at 14:43; this record was written while its detailed routing was still iterating without converging, so
 top-r6 has no final database, GDS or sign-off run yet. No picture: the routing is not finished.
 
 Supply grid
@@ -62,9 +62,18 @@ ended without overflow (M6 27.1% used, 27.6% in top-r5)::
 Detailed routing from no wires passed the point where both touched-net runs of top-r5 stopped (DRT-1231) without
 an error. Markers after each iteration::
 
-    20748 3204 2075 181 70 66 66 21 21 14 14 14 14 12 12 12 ... 9 (iteration 38, 17:20)
+    20748 3204 2075 181 70 66 66 21 21 14 14 14 14 12 12 12 10 10 9 9 9 9 9 9 9 9 9 9 9 9 9 9 9 9 9 18 15 15
+    15 15 8 8 7 13 13
 
-top-r5's own route stage went 18456, 2271, 1401, 36, 15, 15, 0 in 60 minutes; this one runs at 8 threads and about
-28 GB and had taken 2 h 20 min at iteration 38 of at most 64.
+It did not converge: after 9 markers from about the 18th to the 35th iteration the count rose and fell between 7
+and 18 up to the last one written here (17:57, at most 64 iterations). top-r5's own route stage went 18456, 2271,
+1401, 36, 15, 15, 0 in 60 minutes; this one runs at 8 threads and about 28 GB and had run over 2 h 40 min. The
+run was left going to the session's end, which stops it; it wrote no DRC report, so where the last markers lie is
+not known. Next: report them per iteration (``-drc_report_iter_step``), and rebuild the top from its floorplan with
+the new grid, so that the route stage, which converged in top-r5, routes it and the ECO only repairs.
+
+In this run repair_design found no slew miss, where the same step found 249 on top-r5's database before; the
+extracted parasitics may no longer apply once the grid is rebuilt (the log warns that wire load models are used).
+This was not looked into.
 
 Not run on top-r6: final report, GDS, sign-off, flat timing, the combined drop check.

@@ -26,7 +26,7 @@ which the ECO stage puts back. The ECO stage (`flow/mxu/eco.tcl`) routing only t
 routing on a pin without an access point (DRT-1231). It now rebuilds the supply grid, whose M8 straps now lie at the
 tiles' feed points (a trial of the supply analysis on top-r5's database read VDD 1.93% and VSS 1.96%), moves far
 clock leaf buffers to their registers, and routes every net again; in top-r6 that routing passed the old stopping
-point and was at 9 markers after 38 iterations when recorded, so the top has no final database yet. Each open item stands with its figure in
+point but did not converge (between 7 and 18 markers over 30 iterations), so the top has no final database yet. Each open item stands with its figure in
 [signoff/pending](signoff/pending) and the runs' records in [runs/](runs/runs.rst). Flat timing across the
 hierarchy (`make check-flat`) ran on top-r4 and matches the top's own timing within 2.2 ps; the combined static
 drop of both levels (`make check-ir-total`) has not run on top-r5.
