@@ -62,6 +62,10 @@ foreach name $::unclocked_banks {
         [expr {double($best_distance) / $micron}]]
 }
 
+# Leaf buffers far from their registers move to them before legalization (flow/mxu/clock_leaves.tcl).
+source flow/mxu/clock_leaves.tcl
+move_clock_leaves $block 10.0
+
 # after the tree: port budgets move to the mean register arrival, then setup and hold are repaired
 set ::clock_tree_built 1
 source flow/mxu/flow.sdc

@@ -72,45 +72,10 @@ if {!$reroute_all} {
     global_route -start_incremental
 }
 
-# Clock leaf buffers whose registers lie mostly elsewhere: in top-r5 the gated weight-word tree had its last level
-# near its clock gate, up to 67 um from its registers, which gave 134 ps of clock slew at TT against 60. Each leaf
-# buffer whose registers' centre lies more than 10 um away moves to that centre; the parent net takes the long wire.
-set moved {}
-if {$reroute_all} {
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} continue
-        set buffer [$driver getInst]
-        if {![string match clkbuf_* [$buffer getName]]} continue
-        set count 0
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach term [$net getITerms] {
-            if {$term eq $driver} continue
-            set inst [$term getInst]
-            if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
-            set box [$inst getBBox]
-            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-            incr count
-        }
-        if {$count < 4} continue
-        set box [$buffer getBBox]
-        set centre_x [expr {$sum_x / $count}]
-        set centre_y [expr {$sum_y / $count}]
-        set half_x [expr {([$box xMax] - [$box xMin]) / 2.0}]
-        set half_y [expr {([$box yMax] - [$box yMin]) / 2.0}]
-        set offset [expr {abs($centre_x - [$box xMin] - $half_x) + abs($centre_y - [$box yMin] - $half_y)}]
-        if {$offset <= 10.0 * [$block getDbUnitsPerMicron]} continue
-        $buffer setLocation [expr {round($centre_x - $half_x)}] [expr {round($centre_y - $half_y)}]
-        $buffer setPlacementStatus PLACED
-        lappend moved [$buffer getName]
-        utl::info FLW 966 [format "%s moved %.1f um to the centre of its %d registers" [$buffer getName] \
-            [expr {$offset / [$block getDbUnitsPerMicron]}] $count]
-    }
-    utl::info FLW 967 "[llength $moved] clock leaf buffers moved"
-}
+# Clock leaf buffers far from their registers move to them (flow/mxu/clock_leaves.tcl); the clock stage does the
+# same, so on a database from the current clock stage this moves few or none.
+source flow/mxu/clock_leaves.tcl
+set moved [move_clock_leaves $block 10.0]
 
 # Every input port meets a buffer first. In top-r4 one scan input went straight to its chain's first flop.
 set port_buffers 0
@@ -188,10 +153,56 @@ if {$reroute_all} {
 }
 
 set_propagated_clock [all_clocks]
-# Pin access again for the cells that moved or are new: in the first trial the router stopped on a moved flop's
-# scan enable pin without an access point (DRT-1231).
-pin_access
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# Pin access again for the cells that moved or are new. In top-r5 the router stopped on an unchanged flop's scan
+# enable pin without an access point (DRT-1231), on a net the ECO had not touched. When it stops so, the wires of
+# every net on that cell and on the cells within 2 um of it are removed (their global routes stay) and the router
+# runs again, up to eight times.
+proc route_eco {block} {
+    set micron [$block getDbUnitsPerMicron]
+    for {set attempt 1} {$attempt <= 8} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {
+            pin_access
+            detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -droute_end_iter 64 -verbose 1
+        } result]
+        set text [utl::teeStringEnd]
+        if {!$failed} return
+        if {![regexp {Pin (\S+) does not have access point} $text -> pin]} {
+            utl::error FLW 968 "detailed routing stopped: $result"
+        }
+        set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {\\ {}} $name]]
+        }
+        if {$inst eq "NULL"} {
+            utl::error FLW 969 "detailed routing stopped on $pin, whose cell is not found"
+        }
+        set box [$inst getBBox]
+        set margin [expr {2 * $micron}]
+        set x1 [expr {[$box xMin] - $margin}]
+        set y1 [expr {[$box yMin] - $margin}]
+        set x2 [expr {[$box xMax] + $margin}]
+        set y2 [expr {[$box yMax] + $margin}]
+        set cleared 0
+        foreach other [$block getInsts] {
+            set obox [$other getBBox]
+            if {[$obox xMax] < $x1 || [$obox xMin] > $x2 || [$obox yMax] < $y1 || [$obox yMin] > $y2} continue
+            if {[[$other getMaster] isBlock]} continue
+            foreach term [$other getITerms] {
+                set net [$term getNet]
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+                set wire [$net getWire]
+                if {$wire eq "NULL"} continue
+                odb::dbWire_destroy $wire
+                incr cleared
+            }
+        }
+        utl::warn FLW 970 "detailed routing stopped on $pin without access (attempt $attempt): $cleared nets near it lose their wires"
+    }
+    utl::error FLW 971 "detailed routing stopped on pins without access eight times"
+}
+route_eco $block
 if {![design_is_routed]} {
     utl::error FLW 962 "the ECO left nets unrouted"
 }

@@ -44,7 +44,7 @@ mxu-place: mxu-floorplan
 
 mxu-cts: mxu-place
 	@$(call stage,mxu,cts) $(call results,mxu)/4_cts.odb \
-	    $(call work,mxu)/place.stamp $(call config,mxu) $(TOP_SDC) flow/mxu/clock.tcl flow/mxu/rc.tcl $(TOP_REPORTS) -- \
+	    $(call work,mxu)/place.stamp $(call config,mxu) $(TOP_SDC) flow/mxu/clock.tcl flow/mxu/clock_leaves.tcl flow/mxu/rc.tcl $(TOP_REPORTS) -- \
 	    sh -c '$(top_orfs) do-cts && \
 	        $(top_orfs) run RUN_SCRIPT=flow/mxu/report.tcl RUN_LOG_NAME_STEM=4_2_report REPORT_STAGE=cts'
 
@@ -66,11 +66,12 @@ mxu-finish: mxu-route
 # The ECO repairs setup and hold on the routed database with its extracted parasitics (flow/mxu/eco.tcl); the final
 # report then extracts it again, and the tile's GDS is merged into the top's. The SRAM model has no GDS, and its
 # cells stay empty.
-# ECO_REROUTE = all rebuilds the grid and routes every net again (flow/mxu/eco.tcl says why).
-ECO_MARGINS := ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=6 ECO_REROUTE=all
+# ECO_REROUTE = touched routes again only the nets whose pins the repair changed or moved; all (which rebuilds the
+# grid and routes every net again) did not converge in top-r6.
+ECO_MARGINS := ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=6 ECO_REROUTE=touched
 mxu-eco: mxu-finish
 	@$(call stage,mxu,eco) $(call work,mxu)/final.gds \
-	    $(call work,mxu)/finish.stamp $(call config,mxu) $(TOP_SDC) flow/mxu/eco.tcl flow/mxu/route.tcl flow/mxu/rc.tcl \
+	    $(call work,mxu)/finish.stamp $(call config,mxu) $(TOP_SDC) flow/mxu/eco.tcl flow/mxu/clock_leaves.tcl flow/mxu/route.tcl flow/mxu/rc.tcl \
 	    flow/mxu/pdn.tcl flow/mxu/geometry.tcl \
 	    flow/mxu/final.tcl $(call work,mxu_tile)/finish.stamp -- \
 	    sh -c '$(top_orfs) run RUN_SCRIPT=flow/mxu/eco.tcl RUN_LOG_NAME_STEM=7_eco $(ECO_MARGINS) && \
