@@ -51,13 +51,16 @@ proc confine {name box pattern} {
 }
 
 # Fill slice t stands in the bank column above its bank. The band above stays open for the activation port
-# buffers and the weight broadcast. The region ends one row below the tiles' top: the detailed placer's region
-# check reads the cells against the core's origin (one row up), so that cells in a region's top row failed it
-# (DPL-0033, three registers of fill slice 4 in top-r7's first placement).
+# buffers and the weight broadcast. The detailed placer's region check fails any member in a region's top row
+# (DPL-0033 on registers of the fill slices in top-r7's first placements, with the region ending at the tiles' top
+# and also one row lower), so that row is a placement blockage.
+set row_height [expr {double([[lindex [$block getRows] 0] getSite] getHeight]) / $micron}]
 for {set t 0} {$t < 8} {incr t} {
     confine fill_slice_$t [list $column_west($t) [expr {$bank_height + $halo}] \
-        [expr {$column_west($t) + $column}] [expr {$tile_height - 0.27}]] \
-        [format {^g_slot\\?\[%d\\?\]\.u_fill_slice/} $t]
+        [expr {$column_west($t) + $column}] $tile_height] [format {^g_slot\\?\[%d\\?\]\.u_fill_slice/} $t]
+    odb::dbBlockage_create $block [expr {round($column_west($t) * $micron)}] \
+        [expr {round(($tile_height - $row_height) * $micron)}] \
+        [expr {round(($column_west($t) + $column) * $micron)}] [expr {round($tile_height * $micron)}]
 }
 
 # control registers at the west end of the band, beside the control pins
