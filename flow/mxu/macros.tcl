@@ -54,7 +54,7 @@ proc confine {name box pattern} {
 # buffers and the weight broadcast. The detailed placer's region check fails any member in a region's top row
 # (DPL-0033 on registers of the fill slices in top-r7's first placements, with the region ending at the tiles' top
 # and also one row lower), so that row is a placement blockage.
-set row_height [expr {double([[lindex [$block getRows] 0] getSite] getHeight]) / $micron}]
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $micron}]
 for {set t 0} {$t < 8} {incr t} {
     confine fill_slice_$t [list $column_west($t) [expr {$bank_height + $halo}] \
         [expr {$column_west($t) + $column}] $tile_height] [format {^g_slot\\?\[%d\\?\]\.u_fill_slice/} $t]
