@@ -1,5 +1,6 @@
-# ECO on the routed top: the power grid is rebuilt from flow/mxu/pdn.tcl, clock leaf buffers far from their sinks
-# are moved to them, setup, hold and slew are repaired with the layout's own extracted parasitics, and the design is
+# ECO on the routed top: the power grid is rebuilt from flow/mxu/pdn.tcl (full reroute only), clock leaf buffers far
+# from their sinks are moved to them, port registers far from the mean clock arrival move to nearer leaves, setup,
+# hold and slew are repaired with the layout's own extracted parasitics, and the design is
 # routed again. With ECO_REROUTE = touched only the nets whose pins changed or moved lose their wires; with
 # ECO_REROUTE = all every signal wire is removed and global and detailed routing run again from the start. In
 # top-r5 the touched-nets mode stopped twice in detailed routing with DRT-1231 on a pin of a net it had not touched.
@@ -76,6 +77,11 @@ if {!$reroute_all} {
 # same, so on a database from the current clock stage this moves few or none.
 source flow/mxu/clock_leaves.tcl
 set moved [move_clock_leaves $block 10.0]
+
+# Registers on port paths far from the clock's mean arrival move to a leaf nearer it (flow/mxu/port_skew.tcl),
+# with 10 ps in hand against the specification's 50 ps at SS.
+source flow/mxu/port_skew.tcl
+balance_port_registers $block clk slow 40.0 40.0
 
 # Every input port meets a buffer first. In top-r4 one scan input went straight to its chain's first flop.
 set port_buffers 0

@@ -71,7 +71,7 @@ mxu-finish: mxu-route
 ECO_MARGINS := ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=6 ECO_REROUTE=touched
 mxu-eco: mxu-finish
 	@$(call stage,mxu,eco) $(call work,mxu)/final.gds \
-	    $(call work,mxu)/finish.stamp $(call config,mxu) $(TOP_SDC) flow/mxu/eco.tcl flow/mxu/clock_leaves.tcl flow/mxu/route.tcl flow/mxu/rc.tcl \
+	    $(call work,mxu)/finish.stamp $(call config,mxu) $(TOP_SDC) flow/mxu/eco.tcl flow/mxu/clock_leaves.tcl flow/mxu/port_skew.tcl flow/mxu/route.tcl flow/mxu/rc.tcl \
 	    flow/mxu/pdn.tcl flow/mxu/geometry.tcl \
 	    flow/mxu/final.tcl $(call work,mxu_tile)/finish.stamp -- \
 	    sh -c '$(top_orfs) run RUN_SCRIPT=flow/mxu/eco.tcl RUN_LOG_NAME_STEM=7_eco $(ECO_MARGINS) && \
