@@ -39,6 +39,8 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export MACRO_PLACE_HALO = 1.08 1.08
 export PDN_TCL = flow/mxu/pdn.tcl
+# fewer supply stacks over the SRAMs after the grid is built
+export POST_PDN_TCL = flow/mxu/pdn_thin.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -59,6 +59,27 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3
 remove_fillers
 set reroute_all [expr {$::env(ECO_REROUTE) eq "all"}]
 
+# Nets named by the markers that the route stage left (its DRC report) are routed again too.
+set marker_nets {}
+set report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file exists $report]} {
+    utl::error FLW 980 "the route stage's DRC report $report is missing"
+}
+set stream [open $report]
+foreach line [split [read $stream] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set marker_nets [$net getName] 1
+    }
+}
+close $stream
+utl::info FLW 981 "[dict size $marker_nets] signal nets at the route stage's DRC markers are routed again"
+
 # The grid again from flow/mxu/pdn.tcl, so that a database routed with an older grid gets the current one. On a
 # database whose floorplan already had this grid the result is the same grid.
 if {$reroute_all} {
@@ -67,6 +88,12 @@ if {$reroute_all} {
     pdngen
     utl::info FLW 965 "power grid rebuilt from $::env(PDN_TCL)"
 }
+
+# Fewer supply stacks over the SRAMs (flow/mxu/pdn_thin.tcl), as the current floorplan makes them; on a database
+# from that floorplan nothing is left to remove.
+set ::thin_supply_stacks_only 1
+source flow/mxu/pdn_thin.tcl
+thin_supply_stacks $block
 
 source flow/mxu/route.tcl
 if {!$reroute_all} {
@@ -141,7 +168,8 @@ check_placement -verbose
 set after [net_pins $block]
 set rerouted 0
 dict for {name pins} $after {
-    if {!$reroute_all && [dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    if {!$reroute_all && [dict exists $before $name] && [dict get $before $name] eq $pins &&
+        ![dict exists $marker_nets $name]} continue
     set net [$block findNet $name]
     set wire [$net getWire]
     if {$wire ne "NULL"} {

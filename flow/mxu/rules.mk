@@ -3,7 +3,7 @@ TOP_RTL := $(call setting,mxu,VERILOG_FILES)
 TOP_SDC := flow/mxu/flow.sdc sdc/mxu.func.sdc sdc/mxu.shift.sdc
 TOP_VIEWS := MXU_TILE_LEF=$(call work,mxu)/mxu_tile.lef MXU_TILE_LIB=$(call work,mxu_tile)/mxu_tile_slow.lib \
     MXU_TILE_FAST_LIB=$(call work,mxu_tile)/mxu_tile_fast.lib MXU_TILE_GDS=$(call work,mxu_tile)/final.gds
-TOP_FLOORPLAN := flow/mxu/geometry.tcl flow/mxu/outline.tcl flow/mxu/pins.tcl flow/mxu/macros.tcl flow/mxu/pdn.tcl \
+TOP_FLOORPLAN := flow/mxu/geometry.tcl flow/mxu/outline.tcl flow/mxu/pins.tcl flow/mxu/macros.tcl flow/mxu/pdn.tcl flow/mxu/pdn_thin.tcl \
     flow/mxu/bumps.tcl flow/mxu/route.tcl
 TOP_SCAN := flow/mxu/scan.tcl flow/common/scan.tcl
 TOP_PLACE := flow/mxu/scan_enable.tcl flow/mxu/post_place.tcl
@@ -71,7 +71,7 @@ mxu-finish: mxu-route
 ECO_MARGINS := ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=6 ECO_REROUTE=touched
 mxu-eco: mxu-finish
 	@$(call stage,mxu,eco) $(call work,mxu)/final.gds \
-	    $(call work,mxu)/finish.stamp $(call config,mxu) $(TOP_SDC) flow/mxu/eco.tcl flow/mxu/clock_leaves.tcl flow/mxu/port_skew.tcl flow/mxu/route.tcl flow/mxu/rc.tcl \
+	    $(call work,mxu)/finish.stamp $(call config,mxu) $(TOP_SDC) flow/mxu/eco.tcl flow/mxu/clock_leaves.tcl flow/mxu/port_skew.tcl flow/mxu/pdn_thin.tcl flow/mxu/route.tcl flow/mxu/rc.tcl \
 	    flow/mxu/pdn.tcl flow/mxu/geometry.tcl \
 	    flow/mxu/final.tcl $(call work,mxu_tile)/finish.stamp -- \
 	    sh -c '$(top_orfs) run RUN_SCRIPT=flow/mxu/eco.tcl RUN_LOG_NAME_STEM=7_eco $(ECO_MARGINS) && \
