@@ -17,19 +17,19 @@ the ports and registers in [the interface specification](doc/interface.rst), and
 ## Status
 
 The design is **not signed off**. `mxu_tile` passes its whole sign-off run (SIGNOFF PASS, run tile-r3). The top
-`mxu`, with the tile master placed eight times, routes clean and was signed off whole in runs top-r4 and top-r5,
-both SIGNOFF FAIL. In top-r5, before its ECO, 20 checks passed, DRC, LVS, grid, equivalence, gate simulation and
-levels among them; open are setup (-57.1 ps, one scan input path) and hold (-16.3 ps at FF, 244 endpoints), slew at
-164 pins, the clock skew at four port registers (52.7 ps against 50 ps), clock pin slew at TT (134 ps against 60
-ps), the static drop at the tile copies (VSS 5.81%, VDD 3.69% against 2%) and the tile master's M5 obstruction,
-which the ECO stage puts back. The ECO stage (`flow/mxu/eco.tcl`) routing only the touched nets stopped twice in detailed
-routing on a pin without an access point (DRT-1231). It now rebuilds the supply grid, whose M8 straps now lie at the
-tiles' feed points (a trial of the supply analysis on top-r5's database read VDD 1.93% and VSS 1.96%), moves far
-clock leaf buffers to their registers, and routes every net again; in top-r6 that routing passed the old stopping
-point but did not converge (between 7 and 18 markers over 30 iterations), so the top has no final database yet. Each open item stands with its figure in
-[signoff/pending](signoff/pending) and the runs' records in [runs/](runs/runs.rst). Flat timing across the
-hierarchy (`make check-flat`) ran on top-r4 and matches the top's own timing within 2.2 ps; the combined static
-drop of both levels (`make check-ir-total`) has not run on top-r5.
+`mxu`, with the tile master placed eight times, routed clean and was signed off whole in runs top-r4 and top-r5,
+both SIGNOFF FAIL (top-r5, before its ECO: setup -57.1 ps, hold -16.3 ps at FF, slew at 164 pins, clock skew at four
+port registers 52.7 ps against 50 ps, clock pin slew at TT 134 ps against 60 ps, static drop at the tile copies VSS
+5.81% and VDD 3.69% against 2%, and the tile master's M5 obstruction). Run top-r7 rebuilt the top from its
+floorplan with a supply grid whose M8 straps lie at the tiles' feed points (a trial of the supply analysis on top-r5's
+database read VDD 1.93% and VSS 1.96%), clock leaf buffers moved to their registers in the clock stage, and the
+supply stacks over the SRAMs thinned, with which detailed routing converged to no marker; its ECO stage (port
+registers moved to leaves nearer the mean arrival, slew and hold repair, touched nets routed again, with a retry
+past pins without access, DRT-1231) was still routing when this status was written, so top-r7 has no final database
+or sign-off run here. Each open item stands with its figure in [signoff/pending](signoff/pending) and the runs'
+records in [runs/](runs/runs.rst). Flat timing across the hierarchy (`make check-flat`) ran on top-r4 and matches
+the top's own timing within 2.2 ps; the combined static drop of both levels (`make check-ir-total`) has not run on a
+finished top since top-r4.
 
 The RTL is frozen at commit b305103 (specification, RTL freeze): the top's runs called for no RTL change, and
 coverage is 100% of lines and branches in the tile and 99.5% and 99.3% in the top.
