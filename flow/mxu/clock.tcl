@@ -91,7 +91,6 @@ proc mean_latency {clock} {
     }
     return [expr {$sum / $count}]
 }
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 set core_latency [mean_latency clk]
 set delays 0
 while {[mean_latency aclk] < $core_latency - 13 && $delays < 60} {
@@ -109,7 +108,10 @@ utl::info FLW 945 [format "aclk delayed by %d cells: mean register latency %.1f 
 # buffers. The platform bars them by default. The top's hold misses are many but shallow, so the repair aims at
 # 2 ps of margin rather than the tile's 10.
 set ::env(HOLD_SLACK_MARGIN) 2
-repair_timing_helper -max_buffer_percent 40
+repair_timing_helper -setup
+# the delay cells only for hold, where they serve with fewer cells than buffers
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+repair_timing_helper -hold -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 global_connect

@@ -54,8 +54,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The delay cells serve hold with fewer cells than buffers; the platform bars them by default.
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 remove_fillers
 set reroute_all [expr {$::env(ECO_REROUTE) eq "all"}]
 
@@ -129,6 +127,10 @@ utl::info FLW 964 "$port_buffers input ports buffered"
 # mostly on the buffered partial-sum wires.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+# The delay cells serve hold with fewer cells than buffers; the platform bars them by default, and they stay barred
+# for the slew and setup repair above: in top-r7 repair_design took HB1xp67 as a buffer on long nets (277 ps of
+# slew and 195 ps of delay in one cell) and the ECO ended 116 ps short of setup.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 5 -verbose
 
 # repair_timing -hold can leave a few endpoints (RSZ-0064). Each gets a delay cell at its own pin, if its setup

@@ -3,9 +3,8 @@
 # The stock repair after global routing (left out by SKIP_INCREMENTAL_REPAIR) bars the delay cells again and repairs
 # hold with buffers alone. Here repair_design mends the slew and capacitance of nets that global routing made longer
 # than placement foresaw (a status net into the AXI registers had 58 fF and 979 ps of slew in top-r3), then
-# repair_timing mends setup, and hold last with the delay cells free, as after the tree.
+# repair_timing mends setup, and hold last with the delay cells free (only then), as after the tree.
 utl::info FLW 950 "repair after global routing"
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 
 global_route -start_incremental
 repair_design_helper
@@ -16,6 +15,8 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing_helper -setup
 set ::env(HOLD_SLACK_MARGIN) 0
+# the delay cells only for hold: repair_design and setup repair would take them as weak buffers
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing_helper -hold -max_buffer_percent 20
 detailed_placement
 check_placement -verbose
