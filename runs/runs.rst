@@ -19,5 +19,5 @@ top-r3 tree and routing         detailed route    −32.6     −207.6    +1.5  
 top-r4 routed, sign-off         sign-off FAIL     −37.9     −116.6    −19.7     0          0     8,974       `top-r4 <top-r4.rst>`_
 top-r5 edge rows, aclk buffers  sign-off FAIL     −57.1     −57.1     −16.3     0          0     8,963       `top-r5 <top-r5.rst>`_
 top-r6 ECO: grid, full reroute  detailed route    —         —         —         0          7–18  —           `top-r6 <top-r6.rst>`_
-top-r7 rebuild on the new grid  ECO route         +5.2      0         −17.2     0          0     8,991       `top-r7 <top-r7.rst>`_
+top-r7 rebuild on the new grid  sign-off FAIL     −116.5    −347.8    −28.4     0          0     8,991       `top-r7 <top-r7.rst>`_
 =============================== ================= ========= ========= ========= ========== ===== =========== ==========================

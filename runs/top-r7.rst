@@ -103,15 +103,71 @@ stage's retry removed the wires of the nets on that cell and its neighbours and 
     [ERROR DRT-1231] Pin u_result/g_entry\[5\].word\[280\]$_DFF_P_/SE does not have access point
     [WARNING FLW-0970] detailed routing stopped on u_result/g_entry\[5\].word\[280\]$_DFF_P_/SE without access (attempt 1): 161 nets near it lose their wires
 
-The second passed that point; its first iteration ended at 7,072 markers.
+The second passed that point and converged in 12 iterations; the stage took 5,900 s in all::
 
-Status when recorded
-====================
+    7072 1049 918 24 9 9 3 3 2 2 2 1 1 0
 
-The ECO stage's detailed routing was still iterating, so top-r7 has no final database, GDS, picture or sign-off
-run in this record. Not run on top-r7: sign-off, flat timing, the combined drop check.
+Final report (the flow's own extraction of the ECO's database, SS for setup, FF for hold)::
 
-Run notes: the first placement attempts and the first detailed routing are in the same build; the global route
-that both detailed routings started from is the same database. Because the thinning hook was added to the flow
-after this run's floorplan, a new ``make top`` builds the top again from synthesis (the configuration changed),
-with the thinning in its floorplan; it does not repeat top-r7 exactly.
+    worst slack max -116.51
+    tns max -347.76
+    hold: -28.39 ps, u_reduce/g_capture[7].held[48]$_DFF_P_ to u_reduce/column_carry[56]$_DFF_P_
+
+Setup was +5.2 ps before the ECO. The worst path, from the fill sequencer's slot-load register to a fill slice's
+clock gate, runs through two HB1xp67 delay cells that the ECO's repair_design inserted as buffers on a long net
+(``wire18090``: 277.6 ps of slew and 129.5 ps of delay; ``load_slew18089``: 195.4 ps). The ECO freed the delay
+cells for its hold repair before it ran repair_design and the setup repair, and so did the clock and global-route
+stages. The flow now frees them only right before hold repair in all three (commit f4ee45a); top-r7 itself keeps
+the loss. The final database holds 52 ``wire*`` and 3 ``load_slew*`` instances of HB1xp67 from the repairs.
+
+Layout
+======
+
+.. image:: img/top-r7-routed.png
+
+M2 to M7 of top-r7's final GDS (739.6 x 142.6 um), drawn by ``scripts/layout_picture.py``; the M8 and M9 mesh is
+left out.
+
+Sign-off
+========
+
+``signoff run signoff/mxu.toml``, whole, on the ECO's final database and GDS (1,618 s for its longest check, DRC)::
+
+    SIGNOFF FAIL mxu (not signed off): 23 passed; failed: macros, routing, ir; open: slack, clocks, electrical,
+    record; not applicable: frozen, antenna, rebuilt, faults
+
+``macros`` and ``ir`` failed only because their pending rows no longer had anything to cover; both rows are gone::
+
+    fail pending/*: nothing fails under the pending row mxu:macros: remove the row
+    pass drop/VSS: 1.9426 % (at most 2), 13.6 mV at g_slot[1].u_tile (138.372, 62.64)
+    pass drop/VDD: 1.7636 % (at most 2), 12.3 mV at g_slot[0].u_tile (53.916, 62.64)
+    pass port_skew/func/SS/clk: 0.046294 ns (at most 0.05), g_slot[5].u_fill_slice/assembly_or[3]$_DFF_P_/CLK at 0.6234, mean 0.5771; 0 of 797 port registers over
+    PASS  drc          3 of 3 items passed, 1618 s
+
+Open (each in ``signoff/pending``)::
+
+    fail setup/func/SS: -0.11651 ns (at least 0), u_fill/slot_load[1]$_SDFF_PN0_/QN to g_slot[0].u_fill_slice/g_beat[1].u_slot_gate/u_icg/ENA; 6 of 27614 endpoints miss, by 0.3478 ns in all
+    fail hold/func/FF: -0.027136 ns (at least 0), u_reduce/g_capture[7].held[48]$_DFF_P_/QN to u_reduce/column_carry[56]$_DFF_P_/D; 6 of 27612 endpoints miss, by 0.04797 ns in all
+    fail hold/func/TT: -0.016063 ns (at least 0), u_reduce/g_capture[7].held[48]$_DFF_P_/QN to u_reduce/column_carry[56]$_DFF_P_/D; 1 of 27612 endpoints miss
+    fail slew/func/SS: 129 pins over; worst u_control_reset_sync/_4_/B 0.7371 ns (at most 0.32)
+    fail capacitance/func/SS: 5 pins over; worst wire18114/Y 26.8 fF (at most 23.04)
+    fail slew/func/TT: 108.78 ps (at most 60), g_slot[3].step_width_slot[1]$_DFF_P_/CLK; 80 of 12085 pins over
+    fail rules/Short/M5: 25 in .../routing/violations.txt: inst:g_slot[1].u_tile and net8225 at 121.356 125.184 um, ...
+    error run: runs/signoff.csv has no row for mxu: run once with --record, and commit it
+
+The shift mode gives the same slack, slew and capacitance misses. The 25 shorts lie just below the tiles' north
+weight pins (y 125.153 to 125.184 um; the pins are 84 nm tall from 125.196 um). The tile's M5 obstruction, which
+the ECO puts back on the master, covers the whole tile, pins included; the top was routed against blockages that
+leave each pin a window 84 nm beside and 200 nm below it (``flow/mxu/macros.tcl``), and its M5 landings on the
+pins reach past their lower end. The weight-word net ``net8225`` of one of them runs to ``wgt_word[126]`` of tiles
+0 to 3.
+
+Figures: cell area 9,092.6 um2, wire length 949,020 um, power 156.79 mW (sign-off's own figures).
+
+Run notes
+=========
+
+The first placement attempts and the first detailed routing are in the same build; both detailed routings started
+from the same global route database. The thinning hook and the delay-cell change came into the flow after this
+run's floorplan and clock tree, so a new ``make top`` builds the top again from synthesis (the configuration
+changed) with both in place; it does not repeat top-r7 exactly.

@@ -6,9 +6,9 @@ multiplies 128 unsigned 8-bit activations by a 128 x 16 matrix of signed 8-bit w
 hardened tile (`mxu_tile`, 16 lanes by 16 columns, weights in flops) under a top (`mxu`) with nine 256 x 128 SRAMs,
 the fill and issue logic, the reduction tree and AXI4-Lite control registers.
 
-![The top placed: eight tiles (blue) along the south edge, each slot's activation bank (tan) with its fill slice (green) above, the center column (orange) with the weight bank at its north edge](runs/img/top-r3-placed.png)
+![The top routed: M2 to M7 of the final GDS, the eight tiles along the south edge and the center column between the inner four](runs/img/top-r7-routed.png)
 
-The top as placed in run top-r3 (739.6 x 142.6 um).
+The top's routing on M2 to M7 in run top-r7 (739.6 x 142.6 um); the M8 and M9 supply mesh is left out.
 
 The function, pipeline, clocks, resets, floorplan and budgets are in [the specification](doc/specification.rst),
 the ports and registers in [the interface specification](doc/interface.rst), and the review of the plan in
@@ -17,19 +17,19 @@ the ports and registers in [the interface specification](doc/interface.rst), and
 ## Status
 
 The design is **not signed off**. `mxu_tile` passes its whole sign-off run (SIGNOFF PASS, run tile-r3). The top
-`mxu`, with the tile master placed eight times, routed clean and was signed off whole in runs top-r4 and top-r5,
-both SIGNOFF FAIL (top-r5, before its ECO: setup -57.1 ps, hold -16.3 ps at FF, slew at 164 pins, clock skew at four
-port registers 52.7 ps against 50 ps, clock pin slew at TT 134 ps against 60 ps, static drop at the tile copies VSS
-5.81% and VDD 3.69% against 2%, and the tile master's M5 obstruction). Run top-r7 rebuilt the top from its
-floorplan with a supply grid whose M8 straps lie at the tiles' feed points (a trial of the supply analysis on top-r5's
-database read VDD 1.93% and VSS 1.96%), clock leaf buffers moved to their registers in the clock stage, and the
-supply stacks over the SRAMs thinned, with which detailed routing converged to no marker; its ECO stage (port
-registers moved to leaves nearer the mean arrival, slew and hold repair, touched nets routed again, with a retry
-past pins without access, DRT-1231) was still routing when this status was written, so top-r7 has no final database
-or sign-off run here. Each open item stands with its figure in [signoff/pending](signoff/pending) and the runs'
-records in [runs/](runs/runs.rst). Flat timing across the hierarchy (`make check-flat`) ran on top-r4 and matches
-the top's own timing within 2.2 ps; the combined static drop of both levels (`make check-ir-total`) has not run on a
-finished top since top-r4.
+`mxu`, with the tile master placed eight times, was rebuilt from its floorplan in run top-r7 with a supply grid whose
+M8 straps lie at the tiles' feed points, clock leaf buffers moved to their registers in the clock stage, the supply
+stacks over the SRAMs thinned (detailed routing then converged to no marker) and an ECO stage that routes only the
+touched nets, with a retry past pins without access (DRT-1231). Its whole sign-off run is SIGNOFF FAIL: the static
+drop now passes (VDD 1.76%, VSS 1.94% against 2%; top-r5 3.69% and 5.81%), as do the clock skew at the port
+registers (moved to nearer leaves by the ECO), the tile master's M5 obstruction, LVS, grid, equivalence and gate
+simulation. Open: setup -116.5 ps at SS (delay cells that the ECO's slew repair took as buffers; the flow now frees
+them only for hold repair), hold -27.1 ps at FF (6 endpoints), slew in the aclk reset synchronizer and at 129 pins,
+capacitance at 5 pins, clock pin slew at TT (108.8 ps against 60 ps, 80 registers) and 25 M5 shorts between the top's
+wires and the restored tile obstruction at the tiles' north pins, where the top routed in pin windows wider than
+the obstruction's (runs/top-r7.rst). Each open item stands with its figure in [signoff/pending](signoff/pending).
+Flat timing across the hierarchy (`make check-flat`) ran on top-r4 and matches the top's own timing within 2.2 ps;
+the combined static drop of both levels (`make check-ir-total`) has not run on a finished top since top-r4.
 
 The RTL is frozen at commit b305103 (specification, RTL freeze): the top's runs called for no RTL change, and
 coverage is 100% of lines and branches in the tile and 99.5% and 99.3% in the top.
@@ -38,8 +38,8 @@ coverage is 100% of lines and branches in the tile and 99.5% and 99.3% in the to
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | tile +27.5 ps signed off; top -57.1 ps in sign-off before an ECO (1 endpoint) | tile-r3, top-r5 |
-| hold at FF, 10 ps uncertainty | hold slack >= 0 | tile +7.5 ps signed off; top -16.3 ps in sign-off before an ECO (244 endpoints) | tile-r3, top-r5 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | tile +27.5 ps signed off; top -116.5 ps in sign-off (6 endpoints; +5.2 ps before its ECO) | tile-r3, top-r7 |
+| hold at FF, 10 ps uncertainty | hold slack >= 0 | tile +7.5 ps signed off; top -27.1 ps in sign-off (6 endpoints) | tile-r3, top-r7 |
 | `aclk` 500 MHz, synchronous | setup slack >= 0 | top: worst `aclk` endpoint +100 ps with the flow's extracted parasitics | top-r4 |
 | modes `func` and `shift` (100 MHz) | both timed | tile: both pass sign-off; top: both timed, hold misses in both | tile-r3, top-r4 |
 | link, result and AXI port budgets | 400, 450 and 1000 ps | held by the constraints; top early sign-off passes | CI |
@@ -49,10 +49,10 @@ coverage is 100% of lines and branches in the tile and 99.5% and 99.3% in the to
 | channels between partitions | <= 12 um | 9.94 and 10.06 um | top-r2, `scripts/check_floorplan.py` |
 | outline | about 5:1 | 739.6 x 142.6 um (5.2:1) | top-r3 |
 | SLVT share | <= 25% at each level | tile 19.9%, top 0% | tile-r3, top-r3 |
-| static IR drop | 3% per rail: 1.0% tile, 2.0% top | tile 0.73%; top VDD 3.69% and VSS 5.81% at the tile copies (standard cells 1.47% in top-r4 with the tiles' power at zero); trial with the rebuilt grid on top-r5's database VDD 1.93%, VSS 1.96% | tile-r3, top-r4, top-r5, top-r6 |
+| static IR drop | 3% per rail: 1.0% tile, 2.0% top | tile 0.73%; top VDD 1.76%, VSS 1.94% in sign-off (top-r5: 3.69% and 5.81% at the tile copies) | tile-r3, top-r7 |
 | layers | tile M1-M5, top M1-M7, M8-M9 power | tile routed on M2-M5; top routed on M2-M7 | tile-r3, top-r4 |
 | cells | about 211,000 | tile 19,826 and top 49,960 after their clock trees: about 209,000 | tile-r3, top-r4 |
-| sign-off | SIGNOFF PASS at both levels | `mxu_tile` PASS; `mxu` FAIL, see the status above | tile-r3, top-r5 |
+| sign-off | SIGNOFF PASS at both levels | `mxu_tile` PASS; `mxu` FAIL, see the status above | tile-r3, top-r7 |
 
 Every figure of the top rests on the SRAM's typical-only timing view with a 10% derate, so those are estimates.
 
