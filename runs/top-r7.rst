@@ -164,6 +164,24 @@ pins reach past their lower end. The weight-word net ``net8225`` of one of them 
 
 Figures: cell area 9,092.6 um2, wire length 949,020 um, power 156.79 mW (sign-off's own figures).
 
+Own checks
+==========
+
+``make check-flat`` (both netlists, each tile copy's parasitics; about 4 minutes a mode and corner) fails on the
+top's own misses and finds no other::
+
+    check-flat: flat_func_SS: setup -116.51 ps (6 failing), hold 1.73 ps (0 failing), 211090 cells, 225 s
+    check-flat: flat_func_FF: setup 266.34 ps (0 failing), hold -27.78 ps (6 failing), 211090 cells, 274 s
+    check-flat: flat_shift_FF: setup 1717.13 ps (0 failing), hold -27.78 ps (6 failing), 211090 cells, 233 s
+    check-flat: func FF: tile hold, internal paths: 7.51 ps flat at g_slot[0].u_tile, 7.51 ps alone, +0.00 ps
+    check-flat: FAIL 3 faults; first: flat_func_SS: setup slack -116.51 ps, 6 endpoints fail, ...
+
+``make check-ir-total`` passes::
+
+    check-ir-total: VDD: total 2.496%, within the limit of 3%
+    check-ir-total: VSS: total 2.374%, within the limit of 3%
+    check-ir-total: PASS
+
 Run notes
 =========
 

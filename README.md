@@ -28,8 +28,9 @@ them only for hold repair), hold -27.1 ps at FF (6 endpoints), slew in the aclk 
 capacitance at 5 pins, clock pin slew at TT (108.8 ps against 60 ps, 80 registers) and 25 M5 shorts between the top's
 wires and the restored tile obstruction at the tiles' north pins, where the top routed in pin windows wider than
 the obstruction's (runs/top-r7.rst). Each open item stands with its figure in [signoff/pending](signoff/pending).
-Flat timing across the hierarchy (`make check-flat`) ran on top-r4 and matches the top's own timing within 2.2 ps;
-the combined static drop of both levels (`make check-ir-total`) has not run on a finished top since top-r4.
+Flat timing across the hierarchy (`make check-flat`, 211,090 cells) on top-r7 finds the same setup miss as sign-off
+(-116.51 ps) and hold -27.78 ps at FF (sign-off -27.14 ps), and no other; the combined static drop of both levels
+(`make check-ir-total`) passes on top-r7: VDD 2.50% and VSS 2.37% against 3%.
 
 The RTL is frozen at commit b305103 (specification, RTL freeze): the top's runs called for no RTL change, and
 coverage is 100% of lines and branches in the tile and 99.5% and 99.3% in the top.
