@@ -22,12 +22,12 @@ M8 straps lie at the tiles' feed points, clock leaf buffers moved to their regis
 stacks over the SRAMs thinned (detailed routing then converged to no marker) and an ECO stage that routes only the
 touched nets, with a retry past pins without access (DRT-1231). Its whole sign-off run is SIGNOFF FAIL: the static
 drop now passes (VDD 1.76%, VSS 1.94% against 2%; top-r5 3.69% and 5.81%), as do the clock skew at the port
-registers (moved to nearer leaves by the ECO), the tile master's M5 obstruction, LVS, grid, equivalence and gate
-simulation. Open: setup -116.5 ps at SS (delay cells that the ECO's slew repair took as buffers; the flow now frees
+registers (moved to nearer leaves by the ECO), the tile master's M5 obstruction, DRC, LVS, grid, equivalence and
+gate simulation. Open: setup -116.5 ps at SS (delay cells that the ECO's slew repair took as buffers; the flow now frees
 them only for hold repair), hold -27.1 ps at FF (6 endpoints), slew in the aclk reset synchronizer and at 129 pins,
 capacitance at 5 pins, clock pin slew at TT (108.8 ps against 60 ps, 80 registers) and 25 M5 shorts between the top's
-wires and the restored tile obstruction at the tiles' north pins, where the top routed in pin windows wider than
-the obstruction's (runs/top-r7.rst). Each open item stands with its figure in [signoff/pending](signoff/pending).
+wires and the restored tile obstruction just below the tiles' north weight pins: that obstruction covers the whole
+tile, pins included, while the top routes against blockages that leave each pin a window (runs/top-r7.rst). Each open item stands with its figure in [signoff/pending](signoff/pending).
 Flat timing across the hierarchy (`make check-flat`, 211,090 cells) on top-r7 finds the same setup miss as sign-off
 (-116.51 ps) and hold -27.78 ps at FF (sign-off -27.14 ps), and no other; the combined static drop of both levels
 (`make check-ir-total`) passes on top-r7: VDD 2.50% and VSS 2.37% against 3%.
@@ -81,7 +81,7 @@ The project needs the machine's EDA tools and nothing from a package registry:
 | `make top` | the top through its clock tree, routing, the ECO on the routed database (`flow/mxu/eco.tcl`) and GDS, on the finished tile's views |
 | `make check-scan-tile`, `check-scan-top`, `check-xreset`, `check-capture-fault`, `check-selftest` | scan shift through every chain, the four-state reset simulation, a stuck clock-gate enable seen in capture, and those checks on bad inputs |
 | `signoff run signoff/mxu_tile.toml` | the tile's whole sign-off run (about 9 minutes on 6 cores) |
-| `signoff run signoff/mxu.toml` | the top's whole sign-off run (about 50 minutes on 6 cores, most of it DRC); it needs the tile's passing run under `build/signoff/mxu_tile` |
+| `signoff run signoff/mxu.toml` | the top's whole sign-off run (27 minutes for top-r7, most of it DRC); it needs the tile's passing run under `build/signoff/mxu_tile` |
 | `make signoff` | both levels rebuilt to GDS, the sign-off command on each, and every check of the project's own on the finished layouts; it takes hours |
 | `scripts/layout_picture.py` | the layout pictures of the run records, from a GDS (run with `$PYTHON_EXE`) |
 
