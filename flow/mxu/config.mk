@@ -61,6 +61,11 @@ export LAYER_PARASITICS_FILE = flow/mxu/rc.tcl
 export PRE_CTS_TCL = flow/mxu/clock.tcl
 export POST_CTS_TCL = flow/mxu/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Clusters of at most 16 registers within 20 um: the tree builder's own choice for the capture registers' gated
+# trees was 30 within 50 um, which left leaves of 26 to 40 registers along the capture strips and, in top-r7, 66 of
+# the 80 register clock pins over the specification's 60 ps of clock slew at TT (up to 84 ps).
+export CTS_CLUSTER_SIZE = 16
+export CTS_CLUSTER_DIAMETER = 20
 export HOLD_SLACK_MARGIN = 10
 export MIN_CLK_ROUTING_LAYER = M4
 

@@ -20,6 +20,13 @@ source flow/mxu/rc.tcl
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(WORK_HOME)/routed.spef
 }
+# The repairs below must see the nets that they make or change with wires. With the extracted parasitics alone the
+# resizer has no estimate to renew (EST-0027): in top-r7 a net that repair_design split kept the extracted 18.9 fF of
+# the whole net, so the hold repair saw 18 ps of slack where the routed result has -27 ps, and the ECO's port buffer
+# on test_mode, with no wire at all, drove 737 ps of slew into the reset synchronizers. With placement as the
+# source, every net that a repair touches is estimated again from its placement, and every other net keeps its
+# extracted parasitics (a full estimate_parasitics would replace them all).
+est::set_parasitics_src placement
 set block [ord::get_db_block]
 
 # every signal net's pins with their positions, to find the nets that the repair touched
@@ -152,6 +159,7 @@ for {set round 0} {$round < 3} {incr round} {
     }
 }
 utl::info FLW 963 "$inserted delay cells at hold endpoints that repair_timing left"
+report_slack "repaired (extracted, and estimated where changed)"
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]

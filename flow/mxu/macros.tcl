@@ -89,7 +89,9 @@ utl::info FLW 935 [format "capture strips %.3f um wide for %.0f um2 of cells eac
 # M6, and the global router then counts every M6 track over the tiles. A blockage is wide metal to the router, which
 # keeps 72 nm from it (M5's spacing table above 25 nm of width): windows of 60 nm to each side of a pin left two
 # spacing markers at every weight pin in detailed routing. At 84 nm the pin keeps its spacing, and the neighbouring
-# tracks, which the tile's own wiring may use, stay closed.
+# tracks, which the tile's own wiring may use, stay closed. Below, the window ends at the pin's lower end: the
+# tile's obstruction covers its M5 there, and in top-r7, with windows 200 nm deeper than the 84 nm pins, 25 landings
+# reached into it (M5 shorts in sign-off). The pins are now 288 nm deep (flow/mxu_tile/pins.tcl).
 source $::env(WORK_HOME)/tile_m5.tcl
 set m5 [[$db getTech] findLayer M5]
 set tile_master [$db findMaster mxu_tile]
@@ -102,7 +104,7 @@ foreach mterm [$tile_master getMTerms] {
         foreach box [$mpin getGeometry] {
             if {[$box getTechLayer] ne $m5} continue
             lappend windows [list [expr {[$box xMin] - 84}] [expr {[$box xMax] + 84}]]
-            set pin_bottom [expr {min($pin_bottom, [$box yMin] - 200)}]
+            set pin_bottom [expr {min($pin_bottom, [$box yMin])}]
         }
     }
 }

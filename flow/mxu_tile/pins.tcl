@@ -44,12 +44,15 @@ for {set bit 0} {$bit < 128} {incr bit} {
 
 # north edge, west to east: the weight word with its write and column select in the middle. The weight broadcast
 # runs in the top's north band and drops straight onto these pins, so that M6 over the tiles is left to the
-# partial sums.
+# partial sums. The pins reach 288 nm into the tile (84 nm by default), so that the top's landings on them, from M5
+# or through V5 from an M6 track, end on the pin: the tile's obstruction covers the rest of its M5, and in top-r7 25
+# landings on 84 nm pins reached up to 43 nm past their lower end into it (M5 shorts in sign-off).
 set north [concat [bits wgt_word 0 63] wgt_write [bits wgt_column 0 3] [bits wgt_word 64 127]]
 set pitch 0.24
 set first [expr {($width - ([llength $north] - 1) * $pitch) / 2}]
 foreach pin $north {
     set x [expr {0.012 + 0.048 * round(($first - 0.012) / 0.048)}]
-    place_pin -pin_name $pin -layer M5 -location [list $x $height] -force_to_die_boundary
+    place_pin -pin_name $pin -layer M5 -location [list $x $height] -pin_size {0.024 0.288} \
+        -force_to_die_boundary
     set first [expr {$first + $pitch}]
 }
