@@ -16,7 +16,7 @@ the ports and registers in [the interface specification](doc/interface.rst), and
 
 ## Status
 
-The design is **not signed off**. `mxu_tile` passes its whole sign-off run (SIGNOFF PASS, run tile-r3). The top
+The design is **not signed off**. `mxu_tile` passes its whole sign-off run (SIGNOFF PASS, run tile-r4, with its north weight pins 288 nm deep). The top
 `mxu`, with the tile master placed eight times, was rebuilt from its floorplan in run top-r7 with a supply grid whose
 M8 straps lie at the tiles' feed points, clock leaf buffers moved to their registers in the clock stage, the supply
 stacks over the SRAMs thinned (detailed routing then converged to no marker) and an ECO stage that routes only the
@@ -39,21 +39,21 @@ coverage is 100% of lines and branches in the tile and 99.5% and 99.3% in the to
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | tile +27.5 ps signed off; top -116.5 ps in sign-off (6 endpoints; +5.2 ps before its ECO) | tile-r3, top-r7 |
-| hold at FF, 10 ps uncertainty | hold slack >= 0 | tile +7.5 ps signed off; top -27.1 ps in sign-off (6 endpoints) | tile-r3, top-r7 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | tile +65.1 ps signed off; top -116.5 ps in sign-off (6 endpoints; +5.2 ps before its ECO) | tile-r4, top-r7 |
+| hold at FF, 10 ps uncertainty | hold slack >= 0 | tile +8.4 ps signed off; top -27.1 ps in sign-off (6 endpoints) | tile-r4, top-r7 |
 | `aclk` 500 MHz, synchronous | setup slack >= 0 | top: worst `aclk` endpoint +100 ps with the flow's extracted parasitics | top-r4 |
-| modes `func` and `shift` (100 MHz) | both timed | tile: both pass sign-off; top: both timed, hold misses in both | tile-r3, top-r4 |
+| modes `func` and `shift` (100 MHz) | both timed | tile: both pass sign-off; top: both timed, hold misses in both | tile-r4, top-r4 |
 | link, result and AXI port budgets | 400, 450 and 1000 ps | held by the constraints; top early sign-off passes | CI |
 | reduction latency | <= 5 cycles | 4 register stages | `scripts/reduction_stages.py` |
 | issue bubbles | 0 | 0 (workload run, 4,797 cycles) | bench |
-| tile utilization | 58% | 64.1% after the clock tree and hold repair (57.7% placed in tile-r1) | tile-r3 |
+| tile utilization | 58% | 64.1% after the clock tree and hold repair (57.8% placed) | tile-r4 |
 | channels between partitions | <= 12 um | 9.94 and 10.06 um | top-r2, `scripts/check_floorplan.py` |
 | outline | about 5:1 | 739.6 x 142.6 um (5.2:1) | top-r3 |
-| SLVT share | <= 25% at each level | tile 19.9%, top 0% | tile-r3, top-r3 |
-| static IR drop | 3% per rail: 1.0% tile, 2.0% top | tile 0.73%; top VDD 1.76%, VSS 1.94% in sign-off (top-r5: 3.69% and 5.81% at the tile copies) | tile-r3, top-r7 |
+| SLVT share | <= 25% at each level | tile 19.7%, top 0% | tile-r4, top-r3 |
+| static IR drop | 3% per rail: 1.0% tile, 2.0% top | tile 0.88%; top VDD 1.76%, VSS 1.94% in sign-off (top-r5: 3.69% and 5.81% at the tile copies) | tile-r4, top-r7 |
 | layers | tile M1-M5, top M1-M7, M8-M9 power | tile routed on M2-M5; top routed on M2-M7 | tile-r3, top-r4 |
 | cells | about 211,000 | tile 19,826 and top 49,960 after their clock trees: about 209,000 | tile-r3, top-r4 |
-| sign-off | SIGNOFF PASS at both levels | `mxu_tile` PASS; `mxu` FAIL, see the status above | tile-r3, top-r7 |
+| sign-off | SIGNOFF PASS at both levels | `mxu_tile` PASS; `mxu` FAIL, see the status above | tile-r4, top-r7 |
 
 Every figure of the top rests on the SRAM's typical-only timing view with a 10% derate, so those are estimates.
 
