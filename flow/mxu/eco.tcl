@@ -110,9 +110,15 @@ if {!$reroute_all} {
 source flow/mxu/clock_leaves.tcl
 set moved [move_clock_leaves $block 10.0]
 
-# Registers on port paths far from the clock's mean arrival move to a leaf nearer it (flow/mxu/port_skew.tcl),
-# with 10 ps in hand against the specification's 50 ps at SS.
 source flow/mxu/port_skew.tcl
+
+# Flip-flops over 30 um from their clock buffer join a nearer leaf of their branch (flow/mxu/port_skew.tcl): the
+# tree's clusters are 20 um across, and in top-r7 80 register clock pins were over the specification's 60 ps of
+# clock slew at TT. Their clock nets are routed again with the touched nets.
+set joined [join_far_registers $block 30.0]
+
+# Registers on port paths far from the clock's mean arrival move to a leaf nearer it (flow/mxu/port_skew.tcl),
+# with 10 ps in hand against the specification's 50 ps at SS; last, since joining may move one of them.
 balance_port_registers $block clk slow 40.0 40.0
 
 # Every input port meets a buffer first. In top-r4 one scan input went straight to its chain's first flop.

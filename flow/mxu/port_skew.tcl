@@ -137,3 +137,79 @@ proc balance_port_registers {block clock corner limit_ps reach_um} {
         [llength $moved] $far $clock $limit_ps $mean]
     return $moved
 }
+
+# Registers far from the buffer that clocks them. The tree builder hangs a few registers on a buffer of the trunk or on
+# a leaf far away: after top-r8's global routing, column_carry[126] hung 66 um from a level-4 buffer of the register
+# tree, with 149 ps of clock slew at TT (placement parasitics) against the specification's 60 ps. Each flip-flop
+# whose clock driver lies more than reach_um away (Manhattan) is joined to the nearest leaf net of the same branch
+# of the tree (the same clock gate or clock port behind buffers only, clock_branch_root above) whose driver is
+# nearer than reach_um. A leaf net is one that clocks flip-flops and is not a delay chain's; clock gates stay where
+# they are. Returns the names of the joined registers.
+proc join_far_registers {block reach_um} {
+    set micron [$block getDbUnitsPerMicron]
+    set reach [expr {$reach_um * $micron}]
+
+    # leaf nets with their branch root and their driver's location
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        if {![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+        # the delay chains ahead of the clock gates are no leaves
+        if {[string match *delaynet_* [$net getName]]} continue
+        set registers 0
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal] && [[[$term getInst] getMaster] isSequential] &&
+                ![[[$term getInst] getMaster] isBlock]} {
+                incr registers
+            }
+        }
+        if {!$registers} continue
+        lassign [[$driver getInst] getLocation] x y
+        dict set leaves [$net getName] [list $net [clock_branch_root $net] $x $y]
+    }
+
+    set joined {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        # flip-flops only: the clock gates stand where the tree's delay cells put them
+        if {![$master isSequential] || [$master isBlock] || [regexp {^ICG} [$master getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL"} continue
+        set net [$clock_pin getNet]
+        if {$net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        if {![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+        lassign [$inst getLocation] rx ry
+        lassign [[$driver getInst] getLocation] dx dy
+        set distance [expr {abs($dx - $rx) + abs($dy - $ry)}]
+        if {$distance <= $reach} continue
+        set root [clock_branch_root $net]
+        set best ""
+        set best_distance $reach
+        dict for {name entry} $leaves {
+            lassign $entry leaf leaf_root x y
+            if {$leaf_root ne $root || $name eq [$net getName]} continue
+            set d [expr {abs($x - $rx) + abs($y - $ry)}]
+            if {$d < $best_distance} {
+                set best_distance $d
+                set best $leaf
+            }
+        }
+        if {$best eq ""} {
+            utl::warn FLW 984 [format "%s is %.1f um from its clock driver, and no leaf of its branch lies within %.0f um" \
+                [$inst getName] [expr {double($distance) / $micron}] $reach_um]
+            continue
+        }
+        $clock_pin disconnect
+        $clock_pin connect $best
+        lappend joined [$inst getName]
+        utl::info FLW 983 [format "%s joined to %s, %.1f um away (was %.1f um from %s)" [$inst getName] \
+            [$best getName] [expr {double($best_distance) / $micron}] [expr {double($distance) / $micron}] \
+            [$net getName]]
+    }
+    utl::info FLW 985 "[llength $joined] registers joined to a nearer leaf of their branch"
+    return $joined
+}
