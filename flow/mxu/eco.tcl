@@ -101,9 +101,6 @@ source flow/mxu/pdn_thin.tcl
 thin_supply_stacks $block
 
 source flow/mxu/route.tcl
-if {!$reroute_all} {
-    global_route -start_incremental
-}
 
 # Clock leaf buffers far from their registers move to them (flow/mxu/clock_leaves.tcl); the clock stage does the
 # same, so on a database from the current clock stage this moves few or none.
@@ -181,12 +178,25 @@ foreach inst $locked {
 }
 check_placement -verbose
 
+# The incremental global router starts only now, after the repairs: with it running during them, the setup repair
+# of top-r8's first ECO stopped on a net whose global route no longer reached its pins (GRT-0703). Each net that
+# the ECO touched is marked for it by taking one of its pins off and on again.
+if {!$reroute_all} {
+    global_route -start_incremental
+}
 set after [net_pins $block]
 set rerouted 0
 dict for {name pins} $after {
     if {!$reroute_all && [dict exists $before $name] && [dict get $before $name] eq $pins &&
         ![dict exists $marker_nets $name]} continue
     set net [$block findNet $name]
+    if {!$reroute_all} {
+        set term [lindex [$net getITerms] 0]
+        if {$term ne ""} {
+            $term disconnect
+            $term connect $net
+        }
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
