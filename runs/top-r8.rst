@@ -1,0 +1,131 @@
+=========================================================================
+top-r8: deep tile pins, an ECO that sees its own changes, smaller clusters
+=========================================================================
+
+``make top`` from synthesis (the configuration changed), 8 threads, on tile-r4's views. Commits 0ceedfb (flow up
+to the ECO) and b531722 (the ECO's register joins, committed while this run was in detailed routing and read by its
+ECO stage).
+
+Causes and fixes
+================
+
+Each change answers a miss of top-r7's sign-off run:
+
+* **M5 shorts at the tiles' weight pins.** The tile's north pins are now 288 nm deep (tile-r4), and the top's blockage
+  windows end at each pin's lower end (``flow/mxu/macros.tcl``; they reached 200 nm below it), so a landing lies on
+  the pin.
+* **The ECO's view of the nets it changes.** The ECO read the finish stage's extracted parasitics and nothing else,
+  so the resizer had no estimate to renew (``[WARNING EST-0027] no estimated parasitics. Using wire load models.``).
+  A net that repair_design split kept the extracted capacitance of the whole net. The top-r7 hold miss shows it,
+  timed on the routed database before the ECO and on the final one (FF, same constraints)::
+
+      before the ECO:  held[48]/QN  fanout 6  22.18 fF  68.6 ps   slack +18.3 ps
+      final:           held[48]/QN  fanout 2   2.19 fF  34.1 ps   slack -27.1 ps
+
+  and the ECO's own port buffer on ``test_mode``, with no wire in that view, drove 737 ps of slew into both reset
+  synchronizers. The ECO now sets placement as the parasitics source after reading the extracted ones
+  (``est::set_parasitics_src placement``): every net that a repair makes or changes is estimated from its placement,
+  and every other net keeps its extracted parasitics. On top-r7's routed database, splitting that net this way gave
+  -18.0 ps at once, and repair_design left the extracted 18.87 fF on the nets it did not touch.
+* **Setup.** The delay cells are free only for hold repair (commit f4ee45a, first run here).
+* **Clock slew at TT.** The tree builder's clusters for the capture trees were 30 registers within 50 um (its own
+  choice), which left leaves of 26 to 40 registers and, in top-r7, the 80 register clock pins over 60 ps. The tree
+  now clusters at most 16 registers within 20 um (``CTS_CLUSTER_SIZE``, ``CTS_CLUSTER_DIAMETER``), and the ECO joins
+  each flip-flop over 30 um from its clock buffer to a nearer leaf of its branch (``join_far_registers`` in
+  ``flow/mxu/port_skew.tcl``).
+
+Placement and clock tree
+========================
+
+Placement: setup WNS +3.7 ps (placement parasitics, ideal clocks), utilization 60.0%.
+
+The tree made 1,224 clock buffers, 675 of them leaves. The clock stage moved 43 leaf buffers to their registers and
+delayed aclk by 21 cells (mean register latency 624.6 ps against 617.7 ps on clk). Its setup repair stopped at
+-57.4 ps (``u_width/width[1]``, ``[WARNING RSZ-0062]``), against -7.0 ps in top-r7; it then inserted 3,711 hold
+buffers::
+
+    setup WNS        -58.4 ps        (placement parasitics, propagated clocks)
+    hold WNS         -5.6 ps
+    utilization      61.0%
+
+A count on the global-route database with placement parasitics at TT found four register clock pins over 60 ps
+(149.0 ps at ``u_reduce/column_carry[126]``, hung 66 um from a level-4 buffer of the register tree), where top-r7's
+final database had 80 with its extracted parasitics; the two counts are not alike, and the routed figure is the
+sign-off's. On the same database ``join_far_registers`` (run there as a probe, outside the flow) moved 48 flip-flops and left
+slot 5's four step registers, about 48 um from their leaf, with no other leaf of their branch within 30 um.
+
+Global routing
+==============
+
+No overflow; M6 26.7% used. The repair after global routing (``flow/mxu/grt.tcl``) found 26 slew misses, 102 setup
+and 643 hold endpoints, and ended at setup -0.2 ps and hold -11.1 ps (global-route parasitics)::
+
+    M6             2847832        761554           26.74%             0 /  0 /  0
+    Total         10586232       1616035           15.27%             0 /  0 /  0
+
+Detailed routing
+================
+
+The first iteration took about 35 minutes, while a clean-clone CI rehearsal and short timing probes shared the
+machine; the second and third took about 10 minutes each, and the rest a few minutes. Routing converged to no marker in ten
+iterations (the route stage, global routing and its repair included, took 7,020 s)::
+
+    13544 2294 1445 62 16 15 15 2 2 0
+
+The finish stage's report (its own extraction) gave setup -14.96 ps at SS; read with the finish stage's parasitics
+in the ECO stage::
+
+    [INFO FLW-0960] routed: setup WNS -15.0 ps, TNS -64.5 ps; hold WNS -18.1 ps
+
+ECO
+===
+
+``flow/mxu/eco.tcl`` with ``ECO_REROUTE=touched``, ``ECO_SETUP_MARGIN=8``, ``ECO_HOLD_MARGIN=6``::
+
+    [INFO FLW-0981] 0 signal nets at the route stage's DRC markers are routed again
+    [INFO FLW-0967] 6 clock leaf buffers moved
+    [INFO FLW-0985] 48 registers joined to a nearer leaf of their branch
+    [INFO FLW-0976] 8 of 10 port registers on clk over 40 ps from the mean of 551.4 ps moved to leaves nearer it
+    [INFO FLW-0964] 1 input ports buffered
+    [INFO RSZ-0034] Found 237 slew violations.
+    [INFO RSZ-0038] Inserted 75 buffers in 166 nets.
+    [INFO RSZ-0094] Found 36 endpoints with setup violations.
+
+Two port registers stayed over 50 ps from the mean at SS in the ECO's view, with no nearer leaf of their branch
+within 40 um::
+
+    [WARNING FLW-0974] g_slot\[3\].u_fill_slice/g_beat\[3\].slot\[3\]$_DFF_P_ at 605.5 ps against a mean of 551.4 ps: ...
+    [WARNING FLW-0974] g_slot\[5\].u_fill_slice/assembly_or\[2\]$_DFF_P_ at 603.0 ps against a mean of 551.4 ps: ...
+
+The setup repair, which now sees 36 endpoints where top-r7's ECO saw 4, stopped at its first move::
+
+       0* | ... |  -42.987 |   -25685.4 |     -155.6 |     36 | u_width/width\[1\]$_SDFF_PP1_/D
+    [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+Incremental global routing had started before the repairs, as in top-r7. With the changed nets now estimated from
+placement, the setup repair reached a net whose global route no longer met its pins. The ECO now starts incremental
+global routing after the repairs and detailed placement, and marks each touched net for it by taking one of its
+pins off and on again (commit 93066f3); the ECO stage was started again from the same routed database.
+
+The second ECO stage moved the same leaf buffers and registers, and its repairs ran through::
+
+    [INFO RSZ-0094] Found 36 endpoints with setup violations.
+    [INFO RSZ-0059] Removed 2 buffers.
+    [INFO RSZ-0051] Resized 7 instances: 0 up, 0 up match, 0 down, 7 VT
+    [INFO RSZ-0046] Found 1458 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1142 hold buffers.
+    [INFO FLW-0960] repaired (extracted, and estimated where changed): setup WNS 8.6 ps, TNS 0.0 ps; hold WNS 6.0 ps
+    [INFO FLW-0961] 2526 nets touched by the repair are routed again
+
+Its first detailed routing stopped on a pin without access, and the stage's retry cleared the nets around it::
+
+    [ERROR DRT-1231] Pin u_result/g_entry\[10\].word\[41\]$_DFF_P_/D does not have access point
+    [WARNING FLW-0970] detailed routing stopped on u_result/g_entry\[10\].word\[41\]$_DFF_P_/D without access (attempt 1): 153 nets near it lose their wires
+
+State of this record
+====================
+
+When this record was written, the ECO's second detailed routing was running. The table row of ``runs.rst`` gives the
+finish stage's figures, before the ECO. Not yet run on top-r8: the final report, GDS, layout picture, the whole
+sign-off run, ``make check-flat`` and ``make check-ir-total``; the open items of ``signoff/pending`` keep top-r7's
+figures until then.

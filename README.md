@@ -17,17 +17,18 @@ the ports and registers in [the interface specification](doc/interface.rst), and
 ## Status
 
 The design is **not signed off**. `mxu_tile` passes its whole sign-off run (SIGNOFF PASS, run tile-r4, with its north weight pins 288 nm deep). The top
-`mxu`, with the tile master placed eight times, was rebuilt from its floorplan in run top-r7 with a supply grid whose
-M8 straps lie at the tiles' feed points, clock leaf buffers moved to their registers in the clock stage, the supply
-stacks over the SRAMs thinned (detailed routing then converged to no marker) and an ECO stage that routes only the
-touched nets, with a retry past pins without access (DRT-1231). Its whole sign-off run is SIGNOFF FAIL: the static
-drop now passes (VDD 1.76%, VSS 1.94% against 2%; top-r5 3.69% and 5.81%), as do the clock skew at the port
-registers (moved to nearer leaves by the ECO), the tile master's M5 obstruction, DRC, LVS, grid, equivalence and
-gate simulation. Open: setup -116.5 ps at SS (delay cells that the ECO's slew repair took as buffers; the flow now frees
-them only for hold repair), hold -27.1 ps at FF (6 endpoints), slew in the aclk reset synchronizer and at 129 pins,
-capacitance at 5 pins, clock pin slew at TT (108.8 ps against 60 ps, 80 registers) and 25 M5 shorts between the top's
-wires and the restored tile obstruction just below the tiles' north weight pins: that obstruction covers the whole
-tile, pins included, while the top routes against blockages that leave each pin a window (runs/top-r7.rst). Each open item stands with its figure in [signoff/pending](signoff/pending).
+`mxu`, with the tile master placed eight times, was last signed off whole in run top-r7: SIGNOFF FAIL, with the
+static drop (VDD 1.76%, VSS 1.94% against 2%), the clock skew at the port registers, the tile master's obstruction,
+DRC, LVS, grid, equivalence and gate simulation passing. Open there: setup -116.5 ps at SS and hold -27.1 ps at FF,
+slew at 129 pins and capacitance at 5, clock pin slew at TT (80 registers over 60 ps) and 25 M5 shorts below the
+tiles' weight pins (runs/top-r7.rst). Their causes were traced and the flow changed: the tile's weight pins are
+288 nm deep (tile-r4) and the top's pin windows end at them; the ECO estimates every net that its repairs change
+(it had read only extracted parasitics, so a split net kept the capacitance of the whole and an ECO buffer had no
+wire); the delay cells serve hold repair alone; the clock tree clusters at most 16 registers within 20 um and the ECO
+joins far flip-flops to a nearer leaf. Run top-r8 rebuilt the top with these changes: detailed routing converged to
+no marker, and its ECO, after a first stop on incremental global routing (GRT-0703, fixed), repaired to setup
++8.6 ps and hold +6.0 ps in its own view and was routing its touched nets when these records were written; top-r8
+has no sign-off run yet (runs/top-r8.rst). Each open item stands with its figure in [signoff/pending](signoff/pending).
 Flat timing across the hierarchy (`make check-flat`, 211,090 cells) on top-r7 finds the same setup miss as sign-off
 (-116.51 ps) and hold -27.78 ps at FF (sign-off -27.14 ps), and no other; the combined static drop of both levels
 (`make check-ir-total`) passes on top-r7: VDD 2.50% and VSS 2.37% against 3%.
