@@ -227,6 +227,28 @@ proc route_eco {block} {
         } result]
         set text [utl::teeStringEnd]
         if {!$failed} return
+        # A net left in pieces (DRT-0206; three nets, two of them on tile pins, in top-r8's second ECO stage) loses
+        # its wires and is routed again from its global route.
+        set broken [regexp -all -inline {checkConnectivity break, net (\S+)} $text]
+        if {[llength $broken]} {
+            set cleared 0
+            foreach {- name} $broken {
+                set net [$block findNet $name]
+                if {$net eq "NULL"} {
+                    set net [$block findNet [string map {\\ {}} $name]]
+                }
+                if {$net eq "NULL"} {
+                    utl::error FLW 986 "detailed routing left net $name in pieces, and the net is not found"
+                }
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                    incr cleared
+                }
+            }
+            utl::warn FLW 987 "detailed routing left [expr {[llength $broken] / 2}] nets in pieces (attempt $attempt): $cleared lose their wires"
+            continue
+        }
         if {![regexp {Pin (\S+) does not have access point} $text -> pin]} {
             utl::error FLW 968 "detailed routing stopped: $result"
         }
