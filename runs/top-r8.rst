@@ -120,12 +120,25 @@ The second ECO stage moved the same leaf buffers and registers, and its repairs 
 Its first detailed routing stopped on a pin without access, and the stage's retry cleared the nets around it::
 
     [ERROR DRT-1231] Pin u_result/g_entry\[10\].word\[41\]$_DFF_P_/D does not have access point
-    [WARNING FLW-0970] detailed routing stopped on u_result/g_entry\[10\].word\[41\]$_DFF_P_/D without access (attempt 1): 153 nets near it lose their wires
+
+It converged slowly (4,068 and 825 violations after the first two iterations, 8 after the fourth; about 60 minutes)
+and then stopped in
+the router's connectivity check on three nets, two of them at pins of the tile and the SRAM::
+
+    Error: tile_write\[1\] 1 pin not visited #guides = 5
+    Error: wgt_bank_read_data\[40\] 1 pin not visited #guides = 9
+    Error: net10356 1 pin not visited #guides = 11
+    [ERROR DRT-0206] checkConnectivity error.
+
+The wire of ``tile_write[1]`` ends at y = 125.264 um on M5, inside the 288 nm weight pin of ``g_slot[1].u_tile``
+(124.992 to 125.28 um), and the check still finds the pin not visited; the cause was not traced further. The ECO's
+retry now also removes the wires of nets left in pieces and routes them again (commit 2a780ab), and a third ECO
+stage was started from the same routed database.
 
 State of this record
 ====================
 
-When this record was written, the ECO's second detailed routing was running. The table row of ``runs.rst`` gives the
-finish stage's figures, before the ECO. Not yet run on top-r8: the final report, GDS, layout picture, the whole
-sign-off run, ``make check-flat`` and ``make check-ir-total``; the open items of ``signoff/pending`` keep top-r7's
-figures until then.
+When this record was written, the third ECO stage was running. The table row of ``runs.rst`` gives the finish
+stage's figures, before the ECO. Not yet run on top-r8: the final report, GDS, layout picture, the whole sign-off
+run, ``make check-flat`` and ``make check-ir-total``; the open items of ``signoff/pending`` keep top-r7's figures
+until then.
