@@ -122,8 +122,7 @@ Its first detailed routing stopped on a pin without access, and the stage's retr
     [ERROR DRT-1231] Pin u_result/g_entry\[10\].word\[41\]$_DFF_P_/D does not have access point
 
 It converged slowly (4,068 and 825 violations after the first two iterations, 8 after the fourth; about 60 minutes)
-and then stopped in
-the router's connectivity check on three nets, two of them at pins of the tile and the SRAM::
+and then stopped in the router's connectivity check on three nets, two of them at pins of the tile and the SRAM::
 
     Error: tile_write\[1\] 1 pin not visited #guides = 5
     Error: wgt_bank_read_data\[40\] 1 pin not visited #guides = 9
