@@ -3,8 +3,9 @@
 # were 52.7 ps late at SS on a late leaf. Each register on a port path whose clock latency at the slow corner lies
 # more than limit_ps from its clock's mean moves to another leaf of the same branch of the tree (the same clock
 # gate or the same port behind buffers only), within reach_um of it, whose registers' mean latency lies nearest
-# the clock's mean. The latencies are the ones that the port budgets use (::clock_arrival::latencies of the
-# sign-off SDC helper, which the SDC sources). Returns the names of the moved registers.
+# the clock's mean; a late register with no such leaf moves ahead of its leaf's buffer (below). The latencies are
+# the ones that the port budgets use (::clock_arrival::latencies of the sign-off SDC helper, which the SDC sources).
+# Returns the names of the moved registers.
 proc clock_branch_root {net} {
     # the net behind the tree's buffers: a clock gate's output or a clock port
     for {set depth 0} {$depth < 40} {incr depth} {
@@ -123,6 +124,33 @@ proc balance_port_registers {block clock corner limit_ps reach_um} {
             }
         }
         if {$best eq "" || $best_error > $limit_ps / 2.0} {
+            # A late register with no better leaf is clocked one buffer earlier: it moves from its leaf to the net
+            # ahead of the leaf's buffer, if that buffer is a tree buffer of the same branch (not a delay chain's)
+            # within reach_um. In top-r8's ECO two fill-slice registers stood 52 and 54 ps late at SS, each on the
+            # last of two BUFx24 levels behind its clock gate, where no other leaf of the branch lay near the mean.
+            set up ""
+            set driver [$net getFirstOutput]
+            if {$ps > $mean && $driver ne "NULL"} {
+                set buffer [$driver getInst]
+                if {[regexp {^BUF} [[$buffer getMaster] getName]] && ![string match *delaybuf_* [$buffer getName]]} {
+                    foreach term [$buffer getITerms] {
+                        if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+                            set up [$term getNet]
+                        }
+                    }
+                }
+            }
+            if {$up ne "" && [clock_branch_root $up] eq $root && [$up getFirstOutput] ne "NULL"} {
+                lassign [[[$up getFirstOutput] getInst] getLocation] x y
+                if {abs($x - $rx) + abs($y - $ry) <= $reach_um * $micron} {
+                    $clock_pin disconnect
+                    $clock_pin connect $up
+                    lappend moved $name
+                    utl::info FLW 988 [format "%s at %.1f ps against a mean of %.1f ps moves from %s ahead of its buffer to %s" \
+                        $name $ps $mean [$net getName] [$up getName]]
+                    continue
+                }
+            }
             utl::warn FLW 974 [format "%s at %.1f ps against a mean of %.1f ps: no leaf of its branch nearer the mean within %g um" \
                 $name $ps $mean $reach_um]
             continue
