@@ -134,6 +134,26 @@ The wire of ``tile_write[1]`` ends at y = 125.264 um on M5, inside the 288 nm we
 retry now also removes the wires of nets left in pieces and routes them again (commit 2a780ab), and a third ECO
 stage was started from the same routed database.
 
+Third to fifth ECO stages
+=========================
+
+The third ECO stage ran into detailed routing and stopped with the session that ran it (its log ends in the first
+iteration, 1,269 violations at 30%). The fourth, started again from the same routed database, was stopped in its
+repairs, since the two port registers above would have missed the port skew limit: the ECO now clocks a late
+port register with no better leaf one buffer earlier, from the net ahead of its leaf's buffer, if that buffer is
+a tree buffer of the same branch within reach (commit 8c4eea3). In a scratch session on the routed database, with
+the changed nets estimated as in the ECO::
+
+    [INFO FLW-0988] g_slot\[3\].u_fill_slice/g_beat\[3\].slot\[3\]$_DFF_P_ at 605.5 ps against a mean of 551.4 ps moves ...
+    [INFO FLW-0988] g_slot\[5\].u_fill_slice/assembly_or\[2\]$_DFF_P_ at 603.0 ps against a mean of 551.4 ps moves ...
+    slow  slot[3] 572.3 ps, assembly_or[2] 578.3 ps, mean 551.5 ps
+    fast  slot[3] 345.0 ps, assembly_or[2] 345.9 ps, mean 348.5 ps
+
+The fifth ECO stage runs with that change; its repairs gave the same figures as the second's::
+
+    [INFO FLW-0976] 10 of 10 port registers on clk over 40 ps from the mean of 551.4 ps moved to leaves nearer it
+    [INFO FLW-0960] repaired (extracted, and estimated where changed): setup WNS 8.6 ps, TNS 0.0 ps; hold WNS 6.0 ps
+
 State of this record
 ====================
 

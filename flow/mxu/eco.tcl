@@ -4,6 +4,9 @@
 # routed again. With ECO_REROUTE = touched only the nets whose pins changed or moved lose their wires; with
 # ECO_REROUTE = all every signal wire is removed and global and detailed routing run again from the start. In
 # top-r5 the touched-nets mode stopped twice in detailed routing with DRT-1231 on a pin of a net it had not touched.
+# With ECO_REROUTE = guides the touched nets are routed globally again as with touched, and then every signal wire is
+# removed and detailed routing runs from the global routes of all nets: in top-r8 the touched-nets mode left the
+# same three nets in pieces twice (DRT-0206), each a piece of an old wire that the new routing no longer met.
 #
 # Reads the finish stage's database and parasitics (routed.odb, routed.spef under WORK_HOME) and writes the
 # stage's 6_1_fill.odb, from which the final report and the GDS are made again. Each run starts from the same
@@ -62,6 +65,9 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+if {$::env(ECO_REROUTE) ni {touched guides all}} {
+    utl::error FLW 990 "ECO_REROUTE is $::env(ECO_REROUTE); touched, guides or all"
+}
 set reroute_all [expr {$::env(ECO_REROUTE) eq "all"}]
 
 # Nets named by the markers that the route stage left (its DRC report) are routed again too.
@@ -210,6 +216,17 @@ if {$reroute_all} {
 } else {
     utl::info FLW 961 "$rerouted nets touched by the repair are routed again"
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+    if {$::env(ECO_REROUTE) eq "guides"} {
+        set cleared 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire eq "NULL"} continue
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+        utl::info FLW 989 "$cleared signal nets lose their wires and are routed again from their global routes"
+    }
 }
 
 set_propagated_clock [all_clocks]
@@ -220,6 +237,7 @@ set_propagated_clock [all_clocks]
 proc route_eco {block} {
     set micron [$block getDbUnitsPerMicron]
     for {set attempt 1} {$attempt <= 8} {incr attempt} {
+        utl::info FLW 993 "detailed routing attempt $attempt starts"
         utl::teeStringBegin
         set failed [catch {
             pin_access
@@ -227,6 +245,23 @@ proc route_eco {block} {
         } result]
         set text [utl::teeStringEnd]
         if {!$failed} return
+        # The router prints the nets that it left in pieces outside its logger; they are read from this stage's log,
+        # after the marker of this attempt.
+        if {[regexp {DRT-0206} $result]} {
+            set log $::env(LOG_DIR)/[expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "7_eco"}].log
+            after 2000
+            if {![file exists $log]} {
+                utl::error FLW 991 "detailed routing left nets in pieces (DRT-0206), and the log $log that names them is missing"
+            }
+            set stream [open $log]
+            set whole [read $stream]
+            close $stream
+            set start [string last "detailed routing attempt $attempt starts" $whole]
+            if {$start < 0} {
+                utl::error FLW 992 "detailed routing left nets in pieces (DRT-0206), and the log $log lacks attempt $attempt"
+            }
+            append text [string range $whole $start end]
+        }
         # A net left in pieces (DRT-0206; three nets, two of them on tile pins, in top-r8's second ECO stage) loses
         # its wires and is routed again from its global route.
         set broken [regexp -all -inline {checkConnectivity break, net (\S+)} $text]
