@@ -1,12 +1,13 @@
-# ECO on the routed top: the power grid is rebuilt from flow/mxu/pdn.tcl (full reroute only), clock leaf buffers far
+# ECO on the routed top: the power grid is rebuilt from flow/mxu/pdn.tcl (ECO_REROUTE = all), clock leaf buffers far
 # from their sinks are moved to them, port registers far from the mean clock arrival move to nearer leaves, setup,
 # hold and slew are repaired with the layout's own extracted parasitics, and the design is
 # routed again. With ECO_REROUTE = touched only the nets whose pins changed or moved lose their wires; with
 # ECO_REROUTE = all every signal wire is removed and global and detailed routing run again from the start. In
 # top-r5 the touched-nets mode stopped twice in detailed routing with DRT-1231 on a pin of a net it had not touched.
-# With ECO_REROUTE = guides the touched nets are routed globally again as with touched, and then every signal wire is
-# removed and detailed routing runs from the global routes of all nets: in top-r8 the touched-nets mode left the
-# same three nets in pieces twice (DRT-0206), each a piece of an old wire that the new routing no longer met.
+# ECO_REROUTE = signal does the same with the grid kept. In top-r8 the touched-nets mode left three nets in pieces
+# (DRT-0206) twice, and routing every net in detail from the global routes after the incremental global router's
+# end left nets without wires: that router had written no new global route (547,654 guides against the route
+# stage's 547,676, with 1,142 hold buffers added), so the nets that the repair made had none.
 #
 # Reads the finish stage's database and parasitics (routed.odb, routed.spef under WORK_HOME) and writes the
 # stage's 6_1_fill.odb, from which the final report and the GDS are made again. Each run starts from the same
@@ -65,10 +66,10 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-if {$::env(ECO_REROUTE) ni {touched guides all}} {
-    utl::error FLW 990 "ECO_REROUTE is $::env(ECO_REROUTE); touched, guides or all"
+if {$::env(ECO_REROUTE) ni {touched signal all}} {
+    utl::error FLW 990 "ECO_REROUTE is $::env(ECO_REROUTE); touched, signal or all"
 }
-set reroute_all [expr {$::env(ECO_REROUTE) eq "all"}]
+set reroute_all [expr {$::env(ECO_REROUTE) in {signal all}}]
 
 # Nets named by the markers that the route stage left (its DRC report) are routed again too.
 set marker_nets {}
@@ -93,7 +94,7 @@ utl::info FLW 981 "[dict size $marker_nets] signal nets at the route stage's DRC
 
 # The grid again from flow/mxu/pdn.tcl, so that a database routed with an older grid gets the current one. On a
 # database whose floorplan already had this grid the result is the same grid.
-if {$reroute_all} {
+if {$::env(ECO_REROUTE) eq "all"} {
     pdngen -ripup
     source $::env(PDN_TCL)
     pdngen
@@ -216,17 +217,6 @@ if {$reroute_all} {
 } else {
     utl::info FLW 961 "$rerouted nets touched by the repair are routed again"
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-    if {$::env(ECO_REROUTE) eq "guides"} {
-        set cleared 0
-        foreach net [$block getNets] {
-            if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-            set wire [$net getWire]
-            if {$wire eq "NULL"} continue
-            odb::dbWire_destroy $wire
-            incr cleared
-        }
-        utl::info FLW 989 "$cleared signal nets lose their wires and are routed again from their global routes"
-    }
 }
 
 set_propagated_clock [all_clocks]
@@ -320,7 +310,7 @@ proc route_eco {block} {
     utl::error FLW 971 "detailed routing stopped on pins without access eight times"
 }
 route_eco $block
-if {![design_is_routed]} {
+if {![design_is_routed -verbose]} {
     utl::error FLW 962 "the ECO left nets unrouted"
 }
 filler_placement $::env(FILL_CELLS)

@@ -67,10 +67,10 @@ mxu-finish: mxu-route
 # report then extracts it again, and the tile's GDS is merged into the top's. The SRAM model has no GDS, and its
 # cells stay empty.
 # ECO_REROUTE = touched routes again only the nets whose pins the repair changed or moved; all (which rebuilds the
-# grid and routes every net again) did not converge in top-r6; guides routes the touched nets globally, then every
-# net in detail from its global route (touched left three nets in pieces in top-r8, DRT-0206). The mode is part of
-# the stage's key.
-ECO_MARGINS := ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=6 ECO_REROUTE=guides
+# grid and routes every net again) did not converge in top-r6; signal routes every signal net again, globally and in
+# detail, and keeps the grid (touched left three nets in pieces in top-r8, DRT-0206). The mode is part of the
+# stage's key.
+ECO_MARGINS := ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=6 ECO_REROUTE=signal
 mxu-eco: mxu-finish
 	@STAGE_KEY='$(STAGE_KEY) $(ECO_MARGINS)' $(call stage,mxu,eco) $(call work,mxu)/final.gds \
 	    $(call work,mxu)/finish.stamp $(call config,mxu) $(TOP_SDC) flow/mxu/eco.tcl flow/mxu/clock_leaves.tcl flow/mxu/port_skew.tcl flow/mxu/pdn_thin.tcl flow/mxu/route.tcl flow/mxu/rc.tcl \
