@@ -154,10 +154,38 @@ The fifth ECO stage runs with that change; its repairs gave the same figures as 
     [INFO FLW-0976] 10 of 10 port registers on clk over 40 ps from the mean of 551.4 ps moved to leaves nearer it
     [INFO FLW-0960] repaired (extracted, and estimated where changed): setup WNS 8.6 ps, TNS 0.0 ps; hold WNS 6.0 ps
 
+The fifth ECO stage's detailed routing took the same course as the second's: DRT-1231 at the same pin in its first
+attempt, 4,126, 806, 751 and 8 violations in the second, and then the same three nets in pieces (DRT-0206). Its retry
+did not see them: the router prints the nets that it leaves in pieces outside its logger, so the text that the ECO
+captures held only ``[ERROR DRT-0206] checkConnectivity error.`` The retry now reads them from the stage's log after
+a marker of each attempt (commit d4428fd).
+
+The sixth ECO stage (``ECO_REROUTE=guides``, commit d4428fd) removed every signal wire after the incremental global
+routing (``52588 signal nets lose their wires``) and routed all of them in detail from the global routes. It
+converged to no marker in nine iterations (69 minutes)::
+
+    13377 2154 1519 51 14 14 2 2 0
+    [ERROR FLW-0962] the ECO left nets unrouted
+
+and then found nets without wires. The check was run without ``-verbose``, so the nets were not named. The router
+read 547,654 guides in the second, fifth and sixth ECO stages, against 547,676 in the route stage, although the
+repairs had added 1,142 hold buffers and 75 other buffers: the incremental global router, started after the repairs,
+had most likely written no new global route, so the nets that the repairs made had none, and the touched nets kept
+their old ones (which would also explain the three nets in pieces). In top-r7's ECO, whose incremental global
+routing ran during the repairs, the router read 571,836 guides against the route stage's 563,776. The ECO now routes
+every signal net again, globally and in detail, with the grid kept (``ECO_REROUTE=signal``, commit c1c26b1), and the
+routed check names the nets it finds unrouted. The seventh ECO stage runs so.
+
 State of this record
 ====================
 
-When this record was written, the third ECO stage was running. The table row of ``runs.rst`` gives the finish
-stage's figures, before the ECO. Not yet run on top-r8: the final report, GDS, layout picture, the whole sign-off
-run, ``make check-flat`` and ``make check-ir-total``; the open items of ``signoff/pending`` keep top-r7's figures
-until then.
+When this record was written, the seventh ECO stage was in detailed routing: global routing of all 55,124 signal
+nets with no overflow, and 13,768 and 2,281 violations after the first two iterations of detailed routing (27 and
+35 minutes)::
+
+    [INFO FLW-0961] all 55124 signal nets are routed again
+    Total         10586234       1626995           15.37%             0 /  0 /  0
+
+The table row of ``runs.rst`` gives the finish stage's figures, before the ECO. Not yet run on top-r8: the final
+report, GDS, layout picture, the whole sign-off run, ``make check-flat`` and ``make check-ir-total``; the open items
+of ``signoff/pending`` keep top-r7's figures until then.

@@ -26,10 +26,12 @@ tiles' weight pins (runs/top-r7.rst). Their causes were traced and the flow chan
 (it had read only extracted parasitics, so a split net kept the capacitance of the whole and an ECO buffer had no
 wire); the delay cells serve hold repair alone; the clock tree clusters at most 16 registers within 20 um and the ECO
 joins far flip-flops to a nearer leaf. Run top-r8 rebuilt the top with these changes: detailed routing converged to
-no marker, and its ECO, after a first stop on incremental global routing (GRT-0703, fixed), repaired to setup
-+8.6 ps and hold +6.0 ps in its own view; its routing of the touched nets then stopped with three nets in pieces
-(DRT-0206), which the ECO's retry now routes again, and a third ECO stage was running when these records were
-written. Top-r8 has no final database or sign-off run yet (runs/top-r8.rst). Each open item stands with its figure in [signoff/pending](signoff/pending).
+no marker, and its ECO repaired to setup +8.6 ps and hold +6.0 ps in its own view. Routing the ECO's changes has not
+yet given a finished database: routing only the touched nets left three nets in pieces (DRT-0206) twice, and routing
+every net in detail from the old global routes left nets without wires, most likely because the incremental global router wrote
+no route for the repair's nets. The ECO now routes every signal net again, globally and in detail, with the grid
+kept; that stage (the seventh) was running when these records were written, so top-r8 has no final database or
+sign-off run yet (runs/top-r8.rst). Each open item stands with its figure in [signoff/pending](signoff/pending).
 Flat timing across the hierarchy (`make check-flat`, 211,090 cells) on top-r7 finds the same setup miss as sign-off
 (-116.51 ps) and hold -27.78 ps at FF (sign-off -27.14 ps), and no other; the combined static drop of both levels
 (`make check-ir-total`) passes on top-r7: VDD 2.50% and VSS 2.37% against 3%.
