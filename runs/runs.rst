@@ -21,5 +21,5 @@ top-r5 edge rows, aclk buffers  sign-off FAIL     −57.1     −57.1     −16.
 top-r6 ECO: grid, full reroute  detailed route    —         —         —         0          7–18  —           `top-r6 <top-r6.rst>`_
 top-r7 rebuild on the new grid  sign-off FAIL     −116.5    −347.8    −28.4     0          0     8,991       `top-r7 <top-r7.rst>`_
 tile-r4 288 nm weight pins      sign-off PASS     +65.1     0         +8.4      0          0     3,179       `tile-r4 <tile-r4.rst>`_
-top-r8 ECO sees its changes     ECO (routing)     −15.0     −64.5     −18.1     0          0     —           `top-r8 <top-r8.rst>`_
+top-r8 ECO sees its changes     sign-off FAIL     −40.7     −305.8    −23.4     0          0     9,011       `top-r8 <top-r8.rst>`_
 =============================== ================= ========= ========= ========= ========== ===== =========== ==========================

@@ -176,16 +176,55 @@ routing ran during the repairs, the router read 571,836 guides against the route
 every signal net again, globally and in detail, with the grid kept (``ECO_REROUTE=signal``, commit c1c26b1), and the
 routed check names the nets it finds unrouted. The seventh ECO stage runs so.
 
-State of this record
-====================
+Seventh ECO stage and sign-off
+==============================
 
-When this record was written, the seventh ECO stage was in detailed routing: global routing of all 55,124 signal
-nets with no overflow, and 13,768 and 2,281 violations after the first two iterations of detailed routing (27 and
-35 minutes)::
+Global routing of all 55,124 signal nets had no overflow, and detailed routing converged to no marker in 21
+iterations (first 27 minutes, second 35)::
 
     [INFO FLW-0961] all 55124 signal nets are routed again
     Total         10586234       1626995           15.37%             0 /  0 /  0
+    13768 2281 1347 52 16 16 2 2 2 2 2 2 2 2 2 2 2 2 2 2 0
+    eco: 6977 s
 
-The table row of ``runs.rst`` gives the finish stage's figures, before the ECO. Not yet run on top-r8: the final
-report, GDS, layout picture, the whole sign-off run, ``make check-flat`` and ``make check-ir-total``; the open items
-of ``signoff/pending`` keep top-r7's figures until then.
+The finish report (its own extraction, several corners in one session) gave setup -40.75 ps and TNS -305.79 ps.
+``signoff run signoff/mxu.toml``, whole, on commit 2cfa192 (25 minutes)::
+
+    PASS  drc          3 of 3 items passed, 1480 s
+    FAIL  clocks       16 of 17 items passed, 530 s
+            fail pending/*: nothing fails under the pending row mxu:clocks: remove the row
+    FAIL  routing      6 of 7 items passed, 764 s
+            fail pending/*: nothing fails under the pending row mxu:routing: remove the row
+    FAIL  ir           1 of 2 items passed, 631 s
+            fail drop/VSS: 2.49 % (at most 2), 17.4 mV at delaybuf_10_clk (546.75, 63.72)
+    OPEN  electrical   7 of 13 items passed, 139 s
+            fail slew/func/SS: 111 pins over; worst u_control_reset_sync/_4_/B 0.5131 ns (at most 0.32) ...
+    OPEN  slack        40 of 45 items passed, 143 s
+            fail setup/func/SS: -0.040748 ns (at least 0), u_result/read_index[0]$_SDFFE_PN0P_/QN to
+                 u_result/res_data[383]$_DFF_P_/D; 17 of 27614 endpoints miss, by 0.3058 ns in all
+            fail hold/func/TT: -0.011493 ns (at least 0), u_result/g_entry[6].word[124]$_DFF_P_/QN to
+                 u_result/g_entry[6].word[80]$_DFF_P_/SI; 6 of 27612 endpoints miss, by 0.05062 ns in all
+            fail hold/func/FF: -0.023447 ns (at least 0), wgt_valid to u_wload/input_full$_SDFF_PN0_/D;
+                 112 of 27612 endpoints miss, by 0.4887 ns in all
+    SIGNOFF FAIL mxu (not signed off): 24 passed; failed: routing, ir, clocks; open: slack, electrical, record
+
+The clock checks (clock pin slew at TT, port skew) and routing (the M5 shorts at the tiles' weight pins) now pass,
+so their rows leave ``signoff/pending``. New: the VSS drop, 2.49% against the top's 2% share (1.94% in top-r7),
+at a delay buffer of the aclk root. Slack is worse than the ECO's own view (+8.6 ps, +6.0 ps): the ECO repaired
+on the finish stage's wires and then routed every signal net again, so its repairs met wires that no longer stand.
+The slew misses sit at both reset synchronizers of s_axi_aresetn behind the ECO's hold delay cells.
+
+``make check-flat`` (flat timing, both netlists and each copy's parasitics)::
+
+    mode   corner     setup      hold  tile hold     alone  sign-off  entering   leaving
+    func   SS        -40.75      2.26      31.59     31.59     31.59      7.03     25.97
+    func   FF        266.93    -28.96       6.74      8.40      8.40     30.95    -13.93
+
+``make check-ir-total``: VDD 2.634% and VSS 2.996% for both levels together, within 3% (PASS).
+
+Layout picture of the final GDS (``scripts/layout_picture.py``): ``img/top-r8-routed.png``.
+
+.. image:: img/top-r8-routed.png
+
+Next: an ECO round on the final routing (its own extraction, repairs, and routing of the touched nets only, which
+needs global routes for the repair's nets), and the VSS drop at the aclk root's delay cells.

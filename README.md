@@ -17,24 +17,19 @@ the ports and registers in [the interface specification](doc/interface.rst), and
 ## Status
 
 The design is **not signed off**. `mxu_tile` passes its whole sign-off run (SIGNOFF PASS, run tile-r4, with its north weight pins 288 nm deep). The top
-`mxu`, with the tile master placed eight times, was last signed off whole in run top-r7: SIGNOFF FAIL, with the
-static drop (VDD 1.76%, VSS 1.94% against 2%), the clock skew at the port registers, the tile master's obstruction,
-DRC, LVS, grid, equivalence and gate simulation passing. Open there: setup -116.5 ps at SS and hold -27.1 ps at FF,
-slew at 129 pins and capacitance at 5, clock pin slew at TT (80 registers over 60 ps) and 25 M5 shorts below the
-tiles' weight pins (runs/top-r7.rst). Their causes were traced and the flow changed: the tile's weight pins are
-288 nm deep (tile-r4) and the top's pin windows end at them; the ECO estimates every net that its repairs change
-(it had read only extracted parasitics, so a split net kept the capacitance of the whole and an ECO buffer had no
-wire); the delay cells serve hold repair alone; the clock tree clusters at most 16 registers within 20 um and the ECO
-joins far flip-flops to a nearer leaf. Run top-r8 rebuilt the top with these changes: detailed routing converged to
-no marker, and its ECO repaired to setup +8.6 ps and hold +6.0 ps in its own view. Routing the ECO's changes has not
-yet given a finished database: routing only the touched nets left three nets in pieces (DRT-0206) twice, and routing
-every net in detail from the old global routes left nets without wires, most likely because the incremental global router wrote
-no route for the repair's nets. The ECO now routes every signal net again, globally and in detail, with the grid
-kept; that stage (the seventh) was running when these records were written, so top-r8 has no final database or
-sign-off run yet (runs/top-r8.rst). Each open item stands with its figure in [signoff/pending](signoff/pending).
-Flat timing across the hierarchy (`make check-flat`, 211,090 cells) on top-r7 finds the same setup miss as sign-off
-(-116.51 ps) and hold -27.78 ps at FF (sign-off -27.14 ps), and no other; the combined static drop of both levels
-(`make check-ir-total`) passes on top-r7: VDD 2.50% and VSS 2.37% against 3%.
+`mxu`, with the tile master placed eight times, was last signed off whole in run top-r8 (runs/top-r8.rst): SIGNOFF
+FAIL, 24 checks passing, among them DRC, LVS, the clock checks (clock pin slew at TT and port skew, which failed in
+top-r7), routing (top-r7's M5 shorts at the tiles' weight pins are gone), grid, equivalence and gate simulation.
+Open there: setup -40.7 ps at SS (17 endpoints) and hold -23.4 ps at FF (112 endpoints); slew over 320 ps at 111
+pins at SS, worst 513 ps at the reset synchronizers of s_axi_aresetn; and the static VSS drop, 2.49% against the
+top's 2% share. The ECO that closed top-r8's timing in its own view (setup +8.6 ps, hold +6.0 ps) had to route every
+signal net again, since its incremental global routing wrote no routes for the repair's nets, so its repairs met
+wires that no longer stand; a second ECO round on the final routing is the next step. Each open item stands with
+its figure in [signoff/pending](signoff/pending).
+Flat timing across the hierarchy (`make check-flat`, 211,090 cells) on top-r8 finds the same setup miss as sign-off
+(-40.75 ps) and hold -28.96 ps at FF (sign-off -23.4 ps); the tiles' internal hold at FF is 6.74 to 8.40 ps flat
+against 8.40 ps alone. The combined static drop of both levels (`make check-ir-total`) passes on top-r8: VDD 2.63%
+and VSS 3.00% against 3%.
 
 The RTL is frozen at commit b305103 (specification, RTL freeze): the top's runs called for no RTL change, and
 coverage is 100% of lines and branches in the tile and 99.5% and 99.3% in the top.
