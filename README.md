@@ -26,7 +26,7 @@ top's 2% share. The ECO that closed top-r8's timing in its own view (setup +8.6 
 signal net again, since its incremental global routing wrote no routes for the repair's nets, so its repairs met
 wires that no longer stand; a second ECO round on the final routing is the next step. Each open item stands with
 its figure in [signoff/pending](signoff/pending).
-Flat timing across the hierarchy (`make check-flat`, 211,090 cells) on top-r8 finds the same setup miss as sign-off
+Flat timing across the hierarchy (`make check-flat`, 211,204 cells) on top-r8 finds the same setup miss as sign-off
 (-40.75 ps) and hold -28.96 ps at FF (sign-off -23.4 ps); the tiles' internal hold at FF is 6.74 to 8.40 ps flat
 against 8.40 ps alone. The combined static drop of both levels (`make check-ir-total`) passes on top-r8: VDD 2.63%
 and VSS 3.00% against 3%.
