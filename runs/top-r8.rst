@@ -213,6 +213,10 @@ so their rows leave ``signoff/pending``. New: the VSS drop, 2.49% against the to
 at a delay buffer of the aclk root. Slack is worse than the ECO's own view (+8.6 ps, +6.0 ps): the ECO repaired
 on the finish stage's wires and then routed every signal net again, so its repairs met wires that no longer stand.
 The slew misses sit at both reset synchronizers of s_axi_aresetn behind the ECO's hold delay cells.
+Correction, from the netlist read for top-r9: the two worst pins, ``u_control_reset_sync/_4_/B`` and ``_5_/A2``, are
+on ``eco_port_net_117164``, the net of the ECO's port buffer on ``test_mode`` (a BUFx2 that drives the bypass gates of
+both reset synchronizers), not behind the hold delay cells; the flow holds test_mode at 0, so its repairs saw no slew
+on that net. The other misses are buffers on the tiles' input words and delay cells on partial-sum wires.
 
 ``make check-flat`` (flat timing, both netlists and each copy's parasitics)::
 

@@ -21,7 +21,7 @@ The design is **not signed off**. `mxu_tile` passes its whole sign-off run (SIGN
 FAIL, 24 checks passing, among them DRC, LVS, the clock checks (clock pin slew at TT and port skew, which failed in
 top-r7), routing (top-r7's M5 shorts at the tiles' weight pins are gone), grid, equivalence and gate simulation.
 Open there: setup -40.7 ps at SS (17 endpoints) and hold -23.4 ps at FF (112 endpoints); slew over 320 ps at 111
-pins at SS, worst 513 ps at the reset synchronizers of s_axi_aresetn; and the static VSS drop, 2.49% against the
+pins at SS, worst 513 ps at the reset synchronizers' bypass gates on test_mode; and the static VSS drop, 2.49% against the
 top's 2% share. The ECO that closed top-r8's timing in its own view (setup +8.6 ps, hold +6.0 ps) had to route every
 signal net again, since its incremental global routing wrote no routes for the repair's nets, so its repairs met
 wires that no longer stand; a second ECO round on the final routing is the next step. Each open item stands with
