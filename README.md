@@ -24,7 +24,7 @@ Open there: setup -40.7 ps at SS (17 endpoints) and hold -23.4 ps at FF (112 end
 pins at SS, worst 513 ps at the reset synchronizers' bypass gates on test_mode; and the static VSS drop, 2.49% against the
 top's 2% share. The ECO that closed top-r8's timing in its own view (setup +8.6 ps, hold +6.0 ps) had to route every
 signal net again, since its incremental global routing wrote no routes for the repair's nets, so its repairs met
-wires that no longer stand; a second ECO round on the final routing is the next step. Each open item stands with
+wires that no longer stand. A second ECO round on the final routing (`flow/mxu/eco_final.tcl`, run top-r9) repairs on the final extraction and routes only the nets it touches; it has no sign-off run yet. Each open item stands with
 its figure in [signoff/pending](signoff/pending).
 Flat timing across the hierarchy (`make check-flat`, 211,204 cells) on top-r8 finds the same setup miss as sign-off
 (-40.75 ps) and hold -28.96 ps at FF (sign-off -23.4 ps); the tiles' internal hold at FF is 6.74 to 8.40 ps flat
