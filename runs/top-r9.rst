@@ -67,8 +67,8 @@ The round's repairs
     [INFO FLW-0944] 792 nets touched by the repair are routed again
 
 The whole run up to detailed routing took about 6 minutes. Detailed placement moved 414 cells, at most 18.1 um. The
-35 clock cells are the aclk and clk root delay chains and several tree buffers at row ends beside the tiles and
-SRAMs. Nine of them, which all went to the same via (x = 243.30 um), were spread by detailed placement.
+35 clock cells are the clk root's delay buffers, two clock gates of the weight loader and tree buffers at row ends
+beside the tiles and SRAMs. Nine of them, which all went to the same via (x = 243.30 um), were spread by detailed placement.
 
 Detailed routing
 ================
@@ -81,12 +81,75 @@ on a flip-flop that the round had not changed::
     [WARNING FLW-0970] detailed routing stopped on u_width/entries\[41\]\[2\]$_DFFE_PP_/SI without access (attempt 1): 145 nets near it lose their wires
 
 The second attempt started over. It went 7,094, 883, 783, 32 and 23 violations, then stayed at 15 to 44 for more
-than ten iterations, on M6 (spacing, shorts and end-of-line keep-out) and V5. This part is still open:
-see the end of this record.
+than ten iterations, on M6 (spacing, shorts and end-of-line keep-out) and V5. It ended at the router's last
+iteration with 3 markers, which is why detailed routing has three M6 spacing markers (see below). The stage took
+16,789 s in all, the final report and GDS included.
 
-Where this record stands
-========================
+The final report (its own extraction, slow and fast corners) gave setup WNS -110.67 ps and TNS -752.76 ps, against
+-40.75 ps in top-r8.
 
-At the time of this entry the second attempt was at 3 violations after about 100 minutes. The stage's report,
-GDS and sign-off run are still to come. Until then the design's figures are top-r8's, and ``signoff/pending`` keeps
-them.
+Sign-off
+========
+
+``signoff run signoff/mxu.toml``, whole, on the database of this run (25 minutes)::
+
+    PASS  lvs          7 of 7 items passed, 421 s
+    FAIL  ir           2 of 3 items passed, 441 s
+            fail pending/*: nothing fails under the pending row mxu:ir: remove the row
+    FAIL  clocks       11 of 16 items passed, 470 s
+            fail port_skew/func/SS/clk: 0.10305 ns (at most 0.05), g_slot[3].u_fill_slice/g_beat[3].slot[3]$_DFF_P_/CLK
+                 at 0.6938, mean 0.5907; 7 of 799 port registers over
+            fail slew/func/TT: 239.13 ps (at most 60), g_slot[5].step_width_slot[0]$_DFF_P_/CLK; 4 of 12085 pins over
+    FAIL  routing      5 of 6 items passed, 810 s
+            fail rules/Metal_Spacing/M6: 3 in .../violations.txt: VDD and tile_word[65] at 378.492 126.465 um, ...
+    OPEN  electrical   9 of 13 items passed, 171 s
+            fail slew/func/SS: 28 pins over; worst u_reduce/g_capture[5].held[125]$_DFF_P_/D 0.5338 ns (at most 0.32),
+                 hold18574/Y 0.5292 ns (at most 0.32)
+    OPEN  slack        38 of 45 items passed, 178 s
+            fail setup/func/SS: -0.11067 ns (at least 0), g_slot[2].u_fill_slice/write_or[2]$_DFF_P_/QN to
+                 u_width/width[0]$_SDFF_PP1_/D; 15 of 27614 endpoints miss, by 0.5204 ns in all
+            fail hold/func/SS: -0.10573 ns (at least 0), g_slot[3].u_fill_slice/assembly_or[5]$_DFF_P_/QN to
+                 g_slot[2].u_fill_slice/assembly_or[2]$_DFF_P_/SI; 334 of 27612 endpoints miss, by 6.394 ns in all
+            fail hold/func/FF: -0.091772 ns (at least 0), ... 1762 of 27612 endpoints miss, by 41.58 ns in all
+    PASS  drc          3 of 3 items passed, 1135 s
+    SIGNOFF FAIL mxu (not signed off): 24 passed; failed: routing, ir, clocks; open: slack, electrical, record
+
+The static drop now passes: VSS 1.93% (13.5 mV, at a tile's supply pin) and VDD 1.75%, against 2.49% and 1.75% in
+top-r8, so the ``mxu:ir`` row leaves ``signoff/pending``. ``make check-ir-total``: VDD 2.634% and VSS 2.435% for both
+levels together, within 3% (PASS). The test_mode net's slew is gone from the slew report. Everything else is worse
+than in top-r8.
+
+What went wrong
+===============
+
+* **Clock latency.** The same setup path, read on top-r8's database with its extraction and on this one (SS)::
+
+      top-r8:  delaybuf_47_clk/Y 463.0 ps   write_or[2]/CLK 642.2 ps   slack +27.7 ps
+      top-r9:  delaybuf_47_clk/Y 579.8 ps   write_or[2]/CLK 786.6 ps   slack -110.7 ps
+
+  The clk root's delay chain (delaybuf_41 to delaybuf_49) and several tree buffers were among the 35 clock cells
+  that the round moved. Nine of them were sent to the same via and spread by detailed placement, up to 18.1 um. The
+  round judged timing (setup +5.4 ps, hold +4.0 ps) *before* detailed placement, so it never saw the spread cells.
+  Their branches now arrive up to about 144 ps later, which gives the setup and hold misses between fill slices
+  and the width unit, the port skew, and the clock slew at slot 5's step registers. The supply fix itself works
+  (the drop passes). A later round should move only cells that have a free site within reach of the via, move
+  no cell of a delay chain, and time the design after detailed placement.
+* **Delay cells.** The round meant to bar HB4xp67 from hold repair. But the HB4xp67 count rose by 152 (5,658 to
+  5,810), and one of the new cells, ``hold18574``, drives 529 ps. So the cell was free in the round's session,
+  most likely because the ECO sessions read the database without the flow's dont-use list. The same would explain
+  top-r7's note that repair_design took HB1xp67 as a buffer. This is not yet checked.
+* **Routing.** Touched-nets routing still runs the router over the whole die. The three M6 markers lie where the
+  resized input-word buffers' nets cross the supply straps near x = 378 um.
+
+``make check-flat`` (flat timing, both netlists and each copy's parasitics)::
+
+    mode   corner     setup      hold  tile hold     alone  sign-off  entering   leaving
+    func   SS       -110.67   -105.73      30.32     31.59     31.59    -65.81      8.01
+    func   FF        217.38   -112.71      -3.21      8.40      8.40   -112.71    -28.78
+
+Layout picture of the final GDS (``scripts/layout_picture.py``): ``img/top-r9-routed.png``.
+
+.. image:: img/top-r9-routed.png
+
+Next: keep the supply fix but move clock cells only to free sites near a via, never a delay chain's cells, and time
+after legalization; apply the flow's dont-use list in both ECO sessions; clear the three M6 markers.

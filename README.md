@@ -17,19 +17,18 @@ the ports and registers in [the interface specification](doc/interface.rst), and
 ## Status
 
 The design is **not signed off**. `mxu_tile` passes its whole sign-off run (SIGNOFF PASS, run tile-r4, with its north weight pins 288 nm deep). The top
-`mxu`, with the tile master placed eight times, was last signed off whole in run top-r8 (runs/top-r8.rst): SIGNOFF
-FAIL, 24 checks passing, among them DRC, LVS, the clock checks (clock pin slew at TT and port skew, which failed in
-top-r7), routing (top-r7's M5 shorts at the tiles' weight pins are gone), grid, equivalence and gate simulation.
-Open there: setup -40.7 ps at SS (17 endpoints) and hold -23.4 ps at FF (112 endpoints); slew over 320 ps at 111
-pins at SS, worst 513 ps at the reset synchronizers' bypass gates on test_mode; and the static VSS drop, 2.49% against the
-top's 2% share. The ECO that closed top-r8's timing in its own view (setup +8.6 ps, hold +6.0 ps) had to route every
-signal net again, since its incremental global routing wrote no routes for the repair's nets, so its repairs met
-wires that no longer stand. A second ECO round on the final routing (`flow/mxu/eco_final.tcl`, run top-r9) repairs on the final extraction and routes only the nets it touches; it has no sign-off run yet. Each open item stands with
-its figure in [signoff/pending](signoff/pending).
-Flat timing across the hierarchy (`make check-flat`, 211,204 cells) on top-r8 finds the same setup miss as sign-off
-(-40.75 ps) and hold -28.96 ps at FF (sign-off -23.4 ps); the tiles' internal hold at FF is 6.74 to 8.40 ps flat
-against 8.40 ps alone. The combined static drop of both levels (`make check-ir-total`) passes on top-r8: VDD 2.63%
-and VSS 3.00% against 3%.
+`mxu`, with the tile master placed eight times, was last signed off whole in run top-r9 (runs/top-r9.rst), the first
+run of a second ECO round on the final routing (`flow/mxu/eco_final.tcl`): SIGNOFF FAIL, 24 checks passing, among
+them DRC, LVS, grid, equivalence, gate simulation and now the static drop (VSS 1.93%, VDD 1.75% against 2%; it was
+2.49% in top-r8). Open there: setup -110.7 ps at SS (15 endpoints) and hold -105.7 ps at SS (334 endpoints; 1,762 at
+FF), port skew (103 ps at SS) and clock pin slew at TT (239 ps), slew over 320 ps at 28 pins at SS, and three M6
+spacing markers. The round moved 35 clock cells onto supply vias, which fixed the drop, but it judged timing before
+detailed placement spread nine of them up to 18 um, and the fill slices' clocks now arrive about 144 ps later. The
+previous run, top-r8 (runs/top-r8.rst), had setup -40.7 ps and hold -23.4 ps, with clocks and routing passing. Each
+open item stands with its figure in [signoff/pending](signoff/pending).
+Flat timing across the hierarchy (`make check-flat`) on top-r9 finds the same setup miss as sign-off (-110.67 ps)
+and hold -112.71 ps at FF; the tiles' internal hold at FF is -3.21 to 8.40 ps flat against 8.40 ps alone. The
+combined static drop of both levels (`make check-ir-total`) passes on top-r9: VDD 2.63% and VSS 2.44% against 3%.
 
 The RTL is frozen at commit b305103 (specification, RTL freeze): the top's runs called for no RTL change, and
 coverage is 100% of lines and branches in the tile and 99.5% and 99.3% in the top.
@@ -38,8 +37,8 @@ coverage is 100% of lines and branches in the tile and 99.5% and 99.3% in the to
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | tile +65.1 ps signed off; top -116.5 ps in sign-off (6 endpoints; +5.2 ps before its ECO) | tile-r4, top-r7 |
-| hold at FF, 10 ps uncertainty | hold slack >= 0 | tile +8.4 ps signed off; top -27.1 ps in sign-off (6 endpoints) | tile-r4, top-r7 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | tile +65.1 ps signed off; top -110.7 ps in sign-off (15 endpoints; -40.7 ps in top-r8) | tile-r4, top-r9 |
+| hold at FF, 10 ps uncertainty | hold slack >= 0 | tile +8.4 ps signed off; top -91.8 ps at FF in sign-off (1,762 endpoints; -23.4 ps in top-r8) | tile-r4, top-r9 |
 | `aclk` 500 MHz, synchronous | setup slack >= 0 | top: worst `aclk` endpoint +100 ps with the flow's extracted parasitics | top-r4 |
 | modes `func` and `shift` (100 MHz) | both timed | tile: both pass sign-off; top: both timed, hold misses in both | tile-r4, top-r4 |
 | link, result and AXI port budgets | 400, 450 and 1000 ps | held by the constraints; top early sign-off passes | CI |
@@ -49,10 +48,10 @@ coverage is 100% of lines and branches in the tile and 99.5% and 99.3% in the to
 | channels between partitions | <= 12 um | 9.94 and 10.06 um | top-r2, `scripts/check_floorplan.py` |
 | outline | about 5:1 | 739.6 x 142.6 um (5.2:1) | top-r3 |
 | SLVT share | <= 25% at each level | tile 19.7%, top 0% | tile-r4, top-r3 |
-| static IR drop | 3% per rail: 1.0% tile, 2.0% top | tile 0.88%; top VDD 1.76%, VSS 1.94% in sign-off (top-r5: 3.69% and 5.81% at the tile copies) | tile-r4, top-r7 |
+| static IR drop | 3% per rail: 1.0% tile, 2.0% top | tile 0.88%; top VDD 1.75%, VSS 1.93% in sign-off (top-r8: VSS 2.49%); both levels together VDD 2.63%, VSS 2.44% | tile-r4, top-r9 |
 | layers | tile M1-M5, top M1-M7, M8-M9 power | tile routed on M2-M5; top routed on M2-M7 | tile-r3, top-r4 |
 | cells | about 211,000 | tile 19,826 and top 49,960 after their clock trees: about 209,000 | tile-r3, top-r4 |
-| sign-off | SIGNOFF PASS at both levels | `mxu_tile` PASS; `mxu` FAIL, see the status above | tile-r4, top-r7 |
+| sign-off | SIGNOFF PASS at both levels | `mxu_tile` PASS; `mxu` FAIL, see the status above | tile-r4, top-r9 |
 
 Every figure of the top rests on the SRAM's typical-only timing view with a 10% derate, so those are estimates.
 
