@@ -6,13 +6,18 @@
 #
 # This round starts from the ECO stage's database and extraction (eco.odb, eco.spef under WORK_HOME), repairs slew,
 # setup and hold at every corner that the stage names in CORNERS, moves clock buffers that lie far from the supply
-# vias of their rails to the nearest via, and routes again only the nets that it touched: their global routes come
-# from the incremental global router, which runs around the repairs in this session, and their detailed routes
-# from the detailed router, which keeps every other net's wires. It writes the stage's 6_1_fill.odb, from which the
-# final report and the GDS are made again. Each run starts from the same database, so the stage repeats exactly.
+# vias of their rails to free sites nearer to them, reads timing again after detailed placement and repairs once
+# more if legalization cost slack, and routes again only the nets that it touched: their global routes come from
+# the incremental global router, which runs around the repairs in this session, and their detailed routes from
+# the detailed router, which keeps every other net's wires. Nets that the router leaves with markers lose their
+# wires and are routed once more. It writes the stage's 6_1_fill.odb, from which the final report and the GDS are
+# made again. Each run starts from the same database, so the stage repeats exactly.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(WORK_HOME)/eco.odb
+# The flow's stages bar the cells of DONT_USE_CELLS each in its own script; a database carries no such list. In
+# top-r9 this session did not set it, and its hold repair used 152 HB4xp67 cells that the round meant to bar.
+set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 source flow/mxu/flow.sdc
 set_propagated_clock [all_clocks]
@@ -62,8 +67,11 @@ global_route -start_incremental
 # clock buffers at the west end of a row beside tile 5: the nearest M5 ground strap lies in the tile's halo, over no
 # rail, so it has no via down to the rails, and their ground current ran 4.5 um along the M1 and M2 rails to the
 # next strap's vias. A cell that drives a clock net and lies more than limit_um from the nearest via to M3 on either
-# of its rails moves so that its centre is over the nearest ground via of its row (detailed placement then
-# legalizes it). Returns the names of the moved cells.
+# of its rails moves within its own row to the free sites, at most reach_um away, where that distance is least.
+# In top-r9 every such cell was set over the nearest ground via, overlapping other cells, and detailed placement
+# then spread nine of them up to 18.1 um, which delayed the fill slices' clocks by about 144 ps. Here a cell moves
+# only to sites that no other cell occupies, inside its row, so detailed placement has nothing to legalize, and a
+# cell without such sites stays. Returns the names of the moved cells.
 proc rail_vias {block} {
     # rail y (database units) -> list of via x centres, per supply net
     set vias {}
@@ -99,46 +107,124 @@ proc nearest_via {vias net y x} {
     return $best
 }
 
-proc move_clock_cells_to_vias {block limit_um} {
+# the largest distance from a cell's centre x to the nearest via of each supply on each of its rails
+proc rail_via_distance {vias y_low y_high x} {
+    set worst 0
+    foreach rail [list $y_low $y_high] {
+        foreach supply {VDD VSS} {
+            set via [nearest_via $vias $supply $rail $x]
+            if {$via eq ""} continue
+            set worst [expr {max($worst, abs($via - $x))}]
+        }
+    }
+    return $worst
+}
+
+# Occupied x intervals per row (keyed by the row's lower y), and each row's extent and site width.
+proc row_occupancy {block} {
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+    }
+    set height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set used {}
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        for {set y [expr {[$box yMin] / $height * $height}]} {$y < [$box yMax]} {incr y $height} {
+            dict lappend used $y [list [$box xMin] [$box xMax] [$inst getName]]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        for {set y [expr {[$box yMin] / $height * $height}]} {$y < [$box yMax]} {incr y $height} {
+            dict lappend used $y [list [$box xMin] [$box xMax] blockage]
+        }
+    }
+    return [list $rows $used $height]
+}
+
+proc move_clock_cells_to_vias {block limit_um reach_um} {
     set micron [$block getDbUnitsPerMicron]
     set vias [rail_vias $block]
+    lassign [row_occupancy $block] rows used height
+    set reach [expr {round($reach_um * $micron)}]
+    set limit [expr {$limit_um * $micron}]
     set moved {}
+    set stayed 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
         set inst [$driver getInst]
-        if {[[$inst getMaster] isBlock] || [$inst getName] in $moved} continue
+        set name [$inst getName]
+        if {[[$inst getMaster] isBlock] || $name in $moved} continue
         set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set worst 0
-        set target ""
-        foreach rail [list [$box yMin] [$box yMax]] {
-            foreach supply {VDD VSS} {
-                set via [nearest_via $vias $supply $rail $x]
-                if {$via eq ""} continue
-                set distance [expr {abs($via - $x)}]
-                if {$distance > $worst} {
-                    set worst $distance
+        set width [expr {[$box xMax] - [$box xMin]}]
+        set y [$box yMin]
+        set x [expr {[$box xMin] + $width / 2}]
+        set worst [rail_via_distance $vias [$box yMin] [$box yMax] $x]
+        if {$worst <= $limit} continue
+        if {[$box yMax] - $y != $height || ![dict exists $rows $y]} {
+            utl::warn FLW 949 "$name is not a single-row cell on a row and stays"
+            incr stayed
+            continue
+        }
+        set others {}
+        foreach interval [dict get $used $y] {
+            if {[lindex $interval 2] ne $name} {
+                lappend others $interval
+            }
+        }
+        set best ""
+        foreach segment [dict get $rows $y] {
+            lassign $segment row_low row_high site
+            set first [expr {$row_low + max(0, ([$box xMin] - $reach - $row_low + $site - 1) / $site) * $site}]
+            for {set left $first} {$left <= [$box xMin] + $reach && $left + $width <= $row_high} {incr left $site} {
+                set right [expr {$left + $width}]
+                set free 1
+                foreach interval $others {
+                    if {[lindex $interval 0] < $right && [lindex $interval 1] > $left} {
+                        set free 0
+                        break
+                    }
                 }
-                if {$supply eq "VSS"} {
-                    set target $via
+                if {!$free} continue
+                set centre [expr {$left + $width / 2}]
+                set distance [rail_via_distance $vias [$box yMin] [$box yMax] $centre]
+                set shift [expr {abs($left - [$box xMin])}]
+                if {$best eq "" || $distance < [lindex $best 1] ||
+                    ($distance == [lindex $best 1] && $shift < [lindex $best 2])} {
+                    set best [list $left $distance $shift]
                 }
             }
         }
-        if {$worst <= $limit_um * $micron || $target eq ""} continue
-        set half [expr {([$box xMax] - [$box xMin]) / 2}]
-        $inst setLocation [expr {$target - $half}] [$box yMin]
+        if {$best eq "" || [lindex $best 1] > $limit || [lindex $best 1] >= $worst} {
+            utl::info FLW 949 [format "%s stays: its farthest rail via is %.2f um away, and no free site within %.1f um is within %.1f um of its vias" \
+                $name [expr {$worst / double($micron)}] $reach_um $limit_um]
+            incr stayed
+            continue
+        }
+        lassign $best left distance shift
+        $inst setLocation $left $y
         $inst setPlacementStatus PLACED
-        lappend moved [$inst getName]
-        utl::info FLW 941 [format "%s moved %.2f um to the ground via at x %.2f um (its farthest rail via was %.2f um away)" \
-            [$inst getName] [expr {abs($target - $x) / double($micron)}] [expr {$target / double($micron)}] \
-            [expr {$worst / double($micron)}]]
+        # the row's occupancy follows the move
+        set kept {}
+        foreach interval [dict get $used $y] {
+            if {[lindex $interval 2] ne $name} {
+                lappend kept $interval
+            }
+        }
+        lappend kept [list $left [expr {$left + $width}] $name]
+        dict set used $y $kept
+        lappend moved $name
+        utl::info FLW 941 [format "%s moved %.2f um to free sites %.2f um from its farthest rail via (was %.2f um)" \
+            $name [expr {$shift / double($micron)}] [expr {$distance / double($micron)}] [expr {$worst / double($micron)}]]
     }
-    utl::info FLW 942 "[llength $moved] clock cells moved to the supply vias of their rails"
+    utl::info FLW 942 "[llength $moved] clock cells moved nearer to the supply vias of their rails; $stayed stay"
     return $moved
 }
-set moved [move_clock_cells_to_vias $block 3.0]
+set moved [move_clock_cells_to_vias $block 3.0 6.0]
 
 # Slew first, with the delay cells barred (in top-r7 repair_design took HB1xp67 as a buffer: flow/mxu/eco.tcl).
 # test_mode is held at 0 in the flow's constraints, and a constant net has no slew for the repair to see; in top-r8
@@ -203,21 +289,81 @@ report_check_types -max_slew -max_capacitance -violators -digits 1
 set_case_analysis 0 [get_ports test_mode]
 report_slack "repaired (extracted, and estimated where changed)"
 
-# Cells that the ECO does not make, resize or move stay where they are: they are locked around detailed placement.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed_before $name] && [dict get $placed_before $name] eq [[$inst getMaster] getName] &&
-        $name ni $moved} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# Cells that existed before a repair with the same master stay where they are: they are locked around detailed
+# placement, and only new and resized cells are legalized. The moved clock cells stand on free sites already and
+# are locked too; each is checked to have kept its place.
+proc placed_masters {block} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] in {PLACED LOCKED}} {
+            dict set found [$inst getName] [[$inst getMaster] getName]
+        }
+    }
+    return $found
+}
+
+proc legalize_new_cells {block kept} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $kept $name] && [dict get $kept $name] eq [[$inst getMaster] getName] &&
+            [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set free {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            lappend free $inst [$inst getLocation]
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    # cells that legalization took far from where the repair put them
+    set micron [$block getDbUnitsPerMicron]
+    foreach {inst place} $free {
+        lassign $place x0 y0
+        lassign [$inst getLocation] x1 y1
+        set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($micron)}]
+        if {$distance > 5.0} {
+            utl::info FLW 952 [format "%s (%s) legalized %.1f um from where the repair put it" [$inst getName] \
+                [[$inst getMaster] getName] $distance]
+        }
     }
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+
+set places {}
+foreach name $moved {
+    dict set places $name [[$block findInst $name] getLocation]
 }
-check_placement -verbose
+legalize_new_cells $block $placed_before
+foreach name $moved {
+    if {[[$block findInst $name] getLocation] ne [dict get $places $name]} {
+        utl::error FLW 950 "detailed placement moved the clock cell $name from its free sites"
+    }
+}
+# In top-r9 the round judged timing before detailed placement and so never saw what legalization did. Timing is
+# read again now, and a second setup and hold repair, legalized the same way, answers what legalization cost.
+report_slack "legalized"
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+    set kept [placed_masters $block]
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+    unset_dont_use $delay_cells
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 2 -verbose
+    set_dont_use $delay_cells
+    legalize_new_cells $block $kept
+    report_slack "repaired again and legalized"
+}
+report_check_types -max_slew -max_capacitance -violators -digits 1
+if {[info exists ::env(ECO_FINAL_STOP_AFTER_PLACEMENT)]} {
+    # for trials in a scratch session: the repairs and their legalization only, nothing written
+    utl::info FLW 951 "stopping after detailed placement (ECO_FINAL_STOP_AFTER_PLACEMENT)"
+    exit
+}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_final.rpt
 
 # Only the nets whose pins changed or moved lose their wires; each must have a global route by now.
@@ -244,6 +390,13 @@ utl::info FLW 944 "$rerouted nets touched by the repair are routed again"
 
 set_propagated_clock [all_clocks]
 route_eco $block
+set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "7_eco"}]
+if {[clear_marker_nets $block $::env(REPORTS_DIR)/${stem}_drc.rpt] > 0} {
+    route_eco $block
+    if {[clear_marker_nets $block $::env(REPORTS_DIR)/${stem}_drc.rpt 0] > 0} {
+        utl::warn FLW 984 "routing markers remain after the second routing run (report above)"
+    }
+}
 if {![design_is_routed -verbose]} {
     utl::error FLW 945 "the ECO left nets unrouted"
 }

@@ -115,3 +115,54 @@ proc route_eco {block} {
     }
     utl::error FLW 971 "detailed routing stopped on pins without access eight times"
 }
+
+# The signal nets named in a detailed-routing marker report lose their wires, so that a further routing run takes
+# them again from their global routes. In top-r9 the router ended at its last iteration with three M6 spacing
+# markers between input-word nets and the supply straps. With clear 0 the nets are only counted. Returns the number
+# of such nets; a report that is missing, or a marker net that cannot be found, stops the stage.
+proc clear_marker_nets {block report {clear 1}} {
+    if {![file exists $report]} {
+        utl::error FLW 980 "the detailed-routing marker report $report is missing"
+    }
+    set stream [open $report]
+    set lines [split [read $stream] "\n"]
+    close $stream
+    set markers 0
+    set names {}
+    foreach line $lines {
+        if {[string match "violation type:*" $line]} {
+            incr markers
+            continue
+        }
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        set found 0
+        foreach source [regexp -all -inline {\S+} $sources] {
+            if {[regexp {^net:(.+)$} $source -> name]} {
+                incr found
+                if {$name ni {VDD VSS} && $name ni $names} {
+                    lappend names $name
+                }
+            }
+        }
+        if {!$found} {
+            utl::warn FLW 981 "a marker in $report names no net: $line"
+        }
+    }
+    set cleared 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+            utl::error FLW 982 "the marker report names net $name, which is not found"
+        }
+        set wire [$net getWire]
+        if {$clear && $wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    utl::info FLW 983 "$markers routing markers in $report on [llength $names] signal nets; $cleared lose their wires"
+    return [llength $names]
+}
