@@ -224,7 +224,15 @@ proc move_clock_cells_to_vias {block limit_um reach_um} {
     utl::info FLW 942 "[llength $moved] clock cells moved nearer to the supply vias of their rails; $stayed stay"
     return $moved
 }
-set moved [move_clock_cells_to_vias $block 3.0 6.0]
+# The moves are off. A moved cell's clock nets are routed again, and the incremental global router gives them only
+# the capacity that other nets leave: in top-r10 the clk root's delay chain, moved 3.5 to 4.2 um onto free sites,
+# got routes of three times the capacitance and four times the resistance of top-r8's (delaynet_48_clk 8.3 fF and
+# 812 ohm before, 24.9 fF and 3,166 ohm after, zigzagging on M4 and M5 where M6 was full), the fill slices' clocks
+# arrived about 140 ps later, and clkbuf_leaf_20_clk, moved 3.46 um, drove 97.8 fF with 572 ps of slew at tile 3's
+# clock pin at FF. The static drop that the moves lowered (it passed in top-r9 and top-r10) needs another fix that
+# leaves the clock wires as they are.
+set move_clock_cells 0
+set moved [expr {$move_clock_cells ? [move_clock_cells_to_vias $block 3.0 6.0] : {}}]
 
 # Slew first, with the delay cells barred (in top-r7 repair_design took HB1xp67 as a buffer: flow/mxu/eco.tcl).
 # test_mode is held at 0 in the flow's constraints, and a constant net has no slew for the repair to see; in top-r8
@@ -389,6 +397,20 @@ if {[llength $unguided]} {
 utl::info FLW 944 "$rerouted nets touched by the repair are routed again"
 
 set_propagated_clock [all_clocks]
+# Cells whose pins had no access point in the detailed router's third iteration in top-r9 and top-r10, though the
+# round did not change them (the first also has the same neighbours within 3 um in top-r9's result as in the ECO's
+# input; the second was not looked at). Each time the router stopped after about 55 minutes and went on once the
+# nets near the cell had lost their wires, so they lose them before the first attempt.
+foreach name [list {u_width/entries\[41\]\[2\]$_DFFE_PP_} {u_reduce/g_capture\[4\].held\[201\]$_DFF_P_}] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+        utl::error FLW 953 "cell $name, whose pins had no access point before, is not found"
+    }
+    utl::info FLW 954 "[clear_nets_near $block $inst] nets near $name lose their wires"
+}
 route_eco $block
 set stem [expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "7_eco"}]
 if {[clear_marker_nets $block $::env(REPORTS_DIR)/${stem}_drc.rpt] > 0} {

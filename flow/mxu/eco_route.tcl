@@ -25,6 +25,33 @@ proc report_slack {label} {
         [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
 
+# The wires of every signal net on a cell and on the cells within 2 um of it are removed (their global routes
+# stay). Returns the number of nets cleared.
+proc clear_nets_near {block inst} {
+    set micron [$block getDbUnitsPerMicron]
+    set box [$inst getBBox]
+    set margin [expr {2 * $micron}]
+    set x1 [expr {[$box xMin] - $margin}]
+    set y1 [expr {[$box yMin] - $margin}]
+    set x2 [expr {[$box xMax] + $margin}]
+    set y2 [expr {[$box yMax] + $margin}]
+    set cleared 0
+    foreach other [$block getInsts] {
+        set obox [$other getBBox]
+        if {[$obox xMax] < $x1 || [$obox xMin] > $x2 || [$obox yMax] < $y1 || [$obox yMin] > $y2} continue
+        if {[[$other getMaster] isBlock]} continue
+        foreach term [$other getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set wire [$net getWire]
+            if {$wire eq "NULL"} continue
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    return $cleared
+}
+
 # Pin access again for the cells that moved or are new. In top-r5 the router stopped on an unchanged flop's scan
 # enable pin without an access point (DRT-1231), on a net the ECO had not touched. When it stops so, the wires of
 # every net on that cell and on the cells within 2 um of it are removed (their global routes stay) and the router
@@ -91,26 +118,7 @@ proc route_eco {block} {
         if {$inst eq "NULL"} {
             utl::error FLW 969 "detailed routing stopped on $pin, whose cell is not found"
         }
-        set box [$inst getBBox]
-        set margin [expr {2 * $micron}]
-        set x1 [expr {[$box xMin] - $margin}]
-        set y1 [expr {[$box yMin] - $margin}]
-        set x2 [expr {[$box xMax] + $margin}]
-        set y2 [expr {[$box yMax] + $margin}]
-        set cleared 0
-        foreach other [$block getInsts] {
-            set obox [$other getBBox]
-            if {[$obox xMax] < $x1 || [$obox xMin] > $x2 || [$obox yMax] < $y1 || [$obox yMin] > $y2} continue
-            if {[[$other getMaster] isBlock]} continue
-            foreach term [$other getITerms] {
-                set net [$term getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-                set wire [$net getWire]
-                if {$wire eq "NULL"} continue
-                odb::dbWire_destroy $wire
-                incr cleared
-            }
-        }
+        set cleared [clear_nets_near $block $inst]
         utl::warn FLW 970 "detailed routing stopped on $pin without access (attempt $attempt): $cleared nets near it lose their wires"
     }
     utl::error FLW 971 "detailed routing stopped on pins without access eight times"
