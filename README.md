@@ -17,18 +17,20 @@ the ports and registers in [the interface specification](doc/interface.rst), and
 ## Status
 
 The design is **not signed off**. `mxu_tile` passes its whole sign-off run (SIGNOFF PASS, run tile-r4, with its north weight pins 288 nm deep). The top
-`mxu`, with the tile master placed eight times, was last signed off whole in run top-r9 (runs/top-r9.rst), the first
-run of a second ECO round on the final routing (`flow/mxu/eco_final.tcl`): SIGNOFF FAIL, 24 checks passing, among
-them DRC, LVS, grid, equivalence, gate simulation and now the static drop (VSS 1.93%, VDD 1.75% against 2%; it was
-2.49% in top-r8). Open there: setup -110.7 ps at SS (15 endpoints) and hold -105.7 ps at SS (334 endpoints; 1,762 at
-FF), port skew (103 ps at SS) and clock pin slew at TT (239 ps), slew over 320 ps at 28 pins at SS, and three M6
-spacing markers. The round moved 35 clock cells onto supply vias, which fixed the drop, but it judged timing before
-detailed placement spread nine of them up to 18 um, and the fill slices' clocks now arrive about 144 ps later. The
-previous run, top-r8 (runs/top-r8.rst), had setup -40.7 ps and hold -23.4 ps, with clocks and routing passing. Each
-open item stands with its figure in [signoff/pending](signoff/pending).
-Flat timing across the hierarchy (`make check-flat`) on top-r9 finds the same setup miss as sign-off (-110.67 ps)
-and hold -112.71 ps at FF; the tiles' internal hold at FF is -3.21 to 8.40 ps flat against 8.40 ps alone. The
-combined static drop of both levels (`make check-ir-total`) passes on top-r9: VDD 2.63% and VSS 2.44% against 3%.
+`mxu`, with the tile master placed eight times, was last signed off whole in run top-r10 (runs/top-r10.rst), the
+second run of a second ECO round on the final routing (`flow/mxu/eco_final.tcl`): SIGNOFF FAIL, 25 checks passing,
+among them routing (no marker), DRC, LVS, grid, equivalence, gate simulation and the static drop (VSS 1.93%, VDD
+1.75% against 2%; it was 2.49% in top-r8). Open there: setup -141.1 ps at SS (23 endpoints), hold -179.4 ps at FF
+(2,641 endpoints), port skew (115 ps at SS), clock pin slew at TT (67 ps), and slew and capacitance behind new hold
+buffers (up to 1,175 ps and 42 fF). The round moved 31 clock cells onto free sites nearer their supply vias, which
+keeps the drop fixed, but every net that it touches is routed again around a full M6, and the moved cells' clock
+nets came out with up to three times their capacitance. The round now leaves the clock cells in place
+(commit 063f6ae, not yet run through sign-off); the drop then needs another remedy. The previous runs, top-r8
+(setup -40.7 ps, hold -23.4 ps, clocks and routing passing, drop 2.49%) and top-r9, are in runs/. Each open item
+stands with its figure in [signoff/pending](signoff/pending).
+Flat timing across the hierarchy (`make check-flat`) on top-r10 finds the same setup miss as sign-off (-141.05 ps)
+and hold -216.00 ps at FF; the tiles' internal hold at FF is -14.98 to 8.40 ps flat against 8.40 ps alone. The
+combined static drop of both levels (`make check-ir-total`) passes on top-r10: VDD 2.63% and VSS 2.44% against 3%.
 
 The RTL is frozen at commit b305103 (specification, RTL freeze): the top's runs called for no RTL change, and
 coverage is 100% of lines and branches in the tile and 99.5% and 99.3% in the top.
@@ -37,8 +39,8 @@ coverage is 100% of lines and branches in the tile and 99.5% and 99.3% in the to
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | tile +65.1 ps signed off; top -110.7 ps in sign-off (15 endpoints; -40.7 ps in top-r8) | tile-r4, top-r9 |
-| hold at FF, 10 ps uncertainty | hold slack >= 0 | tile +8.4 ps signed off; top -91.8 ps at FF in sign-off (1,762 endpoints; -23.4 ps in top-r8) | tile-r4, top-r9 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | tile +65.1 ps signed off; top -141.1 ps in sign-off (23 endpoints; -40.7 ps in top-r8) | tile-r4, top-r10 |
+| hold at FF, 10 ps uncertainty | hold slack >= 0 | tile +8.4 ps signed off; top -179.4 ps at FF in sign-off (2,641 endpoints; -23.4 ps in top-r8) | tile-r4, top-r10 |
 | `aclk` 500 MHz, synchronous | setup slack >= 0 | top: worst `aclk` endpoint +100 ps with the flow's extracted parasitics | top-r4 |
 | modes `func` and `shift` (100 MHz) | both timed | tile: both pass sign-off; top: both timed, hold misses in both | tile-r4, top-r4 |
 | link, result and AXI port budgets | 400, 450 and 1000 ps | held by the constraints; top early sign-off passes | CI |
@@ -48,10 +50,10 @@ coverage is 100% of lines and branches in the tile and 99.5% and 99.3% in the to
 | channels between partitions | <= 12 um | 9.94 and 10.06 um | top-r2, `scripts/check_floorplan.py` |
 | outline | about 5:1 | 739.6 x 142.6 um (5.2:1) | top-r3 |
 | SLVT share | <= 25% at each level | tile 19.7%, top 0% | tile-r4, top-r3 |
-| static IR drop | 3% per rail: 1.0% tile, 2.0% top | tile 0.88%; top VDD 1.75%, VSS 1.93% in sign-off (top-r8: VSS 2.49%); both levels together VDD 2.63%, VSS 2.44% | tile-r4, top-r9 |
+| static IR drop | 3% per rail: 1.0% tile, 2.0% top | tile 0.88%; top VDD 1.75%, VSS 1.93% in sign-off (top-r8: VSS 2.49%); both levels together VDD 2.63%, VSS 2.44% | tile-r4, top-r10 |
 | layers | tile M1-M5, top M1-M7, M8-M9 power | tile routed on M2-M5; top routed on M2-M7 | tile-r3, top-r4 |
 | cells | about 211,000 | tile 19,826 and top 49,960 after their clock trees: about 209,000 | tile-r3, top-r4 |
-| sign-off | SIGNOFF PASS at both levels | `mxu_tile` PASS; `mxu` FAIL, see the status above | tile-r4, top-r9 |
+| sign-off | SIGNOFF PASS at both levels | `mxu_tile` PASS; `mxu` FAIL, see the status above | tile-r4, top-r10 |
 
 Every figure of the top rests on the SRAM's typical-only timing view with a 10% derate, so those are estimates.
 
