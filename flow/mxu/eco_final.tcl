@@ -4,14 +4,15 @@
 # over the slew limit at SS (up to 513 ps behind the hold delay cells on s_axi_aresetn) and a VSS drop of 2.49%
 # against the top's 2% share, at two clock buffers at a row end.
 #
-# This round starts from the ECO stage's database and extraction (eco.odb, eco.spef under WORK_HOME), repairs slew,
-# setup and hold at every corner that the stage names in CORNERS, moves clock buffers that lie far from the supply
-# vias of their rails to free sites nearer to them, reads timing again after detailed placement and repairs once
-# more if legalization cost slack, and routes again only the nets that it touched: their global routes come from
-# the incremental global router, which runs around the repairs in this session, and their detailed routes from
-# the detailed router, which keeps every other net's wires. Nets that the router leaves with markers lose their
-# wires and are routed once more. It writes the stage's 6_1_fill.odb, from which the final report and the GDS are
-# made again. Each run starts from the same database, so the stage repeats exactly.
+# This round starts from the ECO stage's database and extraction (eco.odb, eco.spef under WORK_HOME), joins the
+# rails beside clock cells far from their rail vias to the halo straps by via stacks (flow/mxu/supply_eco.tcl),
+# repairs slew, setup and hold at every corner that the stage names in CORNERS, moves the hold repair's delay cells
+# to their loads, reads timing again after detailed placement and repairs once more if legalization cost slack, and
+# routes again only the nets that it touched: their global routes come from the incremental global router, which
+# runs around the repairs in this session, and their detailed routes from the detailed router, which keeps every
+# other net's wires. Nets that the router leaves with markers lose their wires and are routed once more. It writes
+# the stage's 6_1_fill.odb, from which the final report and the GDS are made again. Each run starts from the same
+# database, so the stage repeats exactly.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(WORK_HOME)/eco.odb
@@ -30,6 +31,7 @@ foreach corner $::env(CORNERS) {
 # parasitics (flow/mxu/eco.tcl gives the reason).
 est::set_parasitics_src placement
 source flow/mxu/eco_route.tcl
+source flow/mxu/supply_eco.tcl
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 report_slack "routed"
@@ -52,6 +54,10 @@ if {$removed != [llength $tile_m5_boxes]} {
 remove_fillers
 source flow/mxu/route.tcl
 
+# Via stacks from the rails to the halo straps beside the clock cells that lie far from their rail vias
+# (flow/mxu/supply_eco.tcl), before global routing, so that both routers see them.
+halo_rail_stacks $block [far_clock_cells $block 3.0]
+
 set before [net_pins $block]
 set placed_before {}
 foreach inst [$block getInsts] {
@@ -72,54 +78,6 @@ global_route -start_incremental
 # then spread nine of them up to 18.1 um, which delayed the fill slices' clocks by about 144 ps. Here a cell moves
 # only to sites that no other cell occupies, inside its row, so detailed placement has nothing to legalize, and a
 # cell without such sites stays. Returns the names of the moved cells.
-proc rail_vias {block} {
-    # rail y (database units) -> list of via x centres, per supply net
-    set vias {}
-    foreach name {VDD VSS} {
-        set found {}
-        foreach swire [[$block findNet $name] getSWires] {
-            foreach box [$swire getWires] {
-                if {![$box isVia]} continue
-                set via [$box getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$box getBlockVia]
-                }
-                if {![string match VIA23* [$via getName]]} continue
-                set y [expr {([$box yMin] + [$box yMax]) / 2}]
-                dict lappend found $y [expr {([$box xMin] + [$box xMax]) / 2}]
-            }
-        }
-        dict set vias $name $found
-    }
-    return $vias
-}
-
-proc nearest_via {vias net y x} {
-    set best ""
-    foreach rail [dict keys [dict get $vias $net]] {
-        if {abs($rail - $y) > 20} continue
-        foreach via_x [dict get $vias $net $rail] {
-            if {$best eq "" || abs($via_x - $x) < abs($best - $x)} {
-                set best $via_x
-            }
-        }
-    }
-    return $best
-}
-
-# the largest distance from a cell's centre x to the nearest via of each supply on each of its rails
-proc rail_via_distance {vias y_low y_high x} {
-    set worst 0
-    foreach rail [list $y_low $y_high] {
-        foreach supply {VDD VSS} {
-            set via [nearest_via $vias $supply $rail $x]
-            if {$via eq ""} continue
-            set worst [expr {max($worst, abs($via - $x))}]
-        }
-    }
-    return $worst
-}
-
 # Occupied x intervals per row (keyed by the row's lower y), and each row's extent and site width.
 proc row_occupancy {block} {
     set rows {}
@@ -234,6 +192,60 @@ proc move_clock_cells_to_vias {block limit_um reach_um} {
 set move_clock_cells 0
 set moved [expr {$move_clock_cells ? [move_clock_cells_to_vias $block 3.0 6.0] : {}}]
 
+# The hold repair sets each delay cell beside the driver, ahead of the driver's wire to the loads it delays. Where
+# that wire crosses a tile, the new net after the delay cell needs an M6 track over the tile, which the partial sums
+# fill: in a trial of this round on top-r8's ECO database the global router sent three such nets of 48 to 51 um
+# round the tile, with 354 to 462 um of guides, and their estimate from the global routes was 49 to 66 fF with up to
+# 1,599 ps of slew (top-r10 had 1,175 ps of slew at u_reduce/g_capture[5].held[50]/D behind such a cell). A delay
+# cell more than min_um from the centre of its loads therefore moves there, and the wire across the tile stays on
+# the driver's own net, which keeps its share of the tracks. Each moved cell's nets are estimated again.
+proc move_hold_cells_to_loads {block kept min_um} {
+    set micron [$block getDbUnitsPerMicron]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[dict exists $kept [$inst getName]] || ![string match HB* [[$inst getMaster] getName]]} continue
+        set out "NULL"
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set out [$iterm getNet]
+            }
+        }
+        if {$out eq "NULL"} continue
+        set count 0
+        set sum_x 0
+        set sum_y 0
+        foreach iterm [$out getITerms] {
+            if {[$iterm getInst] eq $inst} continue
+            set box [[$iterm getInst] getBBox]
+            incr count
+            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {!$count} continue
+        set box [$inst getBBox]
+        set width [expr {[$box xMax] - [$box xMin]}]
+        set height [expr {[$box yMax] - [$box yMin]}]
+        set x [expr {$sum_x / $count - $width / 2}]
+        set y [expr {$sum_y / $count - $height / 2}]
+        if {(abs($x - [$box xMin]) + abs($y - [$box yMin])) / double($micron) < $min_um} continue
+        $inst setLocation $x $y
+        incr moved
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            set sta_net [get_nets -quiet [$net getName]]
+            if {$sta_net eq ""} {
+                set sta_net [get_nets -quiet [string map {\\ {}} [$net getName]]]
+            }
+            if {$sta_net eq ""} {
+                utl::error FLW 962 "net [$net getName] of the moved delay cell [$inst getName] is not found in the timing graph"
+            }
+            est::estimate_parasitic_net $sta_net
+        }
+    }
+    utl::info FLW 963 "$moved delay cells moved to the centre of their loads"
+}
+
 # Slew first, with the delay cells barred (in top-r7 repair_design took HB1xp67 as a buffer: flow/mxu/eco.tcl).
 # test_mode is held at 0 in the flow's constraints, and a constant net has no slew for the repair to see; in top-r8
 # the ECO's port buffer on test_mode drove its four reset synchronizer gates with 513 ps of slew at SS in sign-off.
@@ -251,6 +263,8 @@ set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 2 -verbose
 set_dont_use $delay_cells
+move_hold_cells_to_loads $block $placed_before 5.0
+report_slack "delay cells at their loads"
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 # repair_design leaves slew on nets that it does not change: it judges them by their placement estimate, while
@@ -363,6 +377,7 @@ if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
     unset_dont_use $delay_cells
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 2 -verbose
     set_dont_use $delay_cells
+    move_hold_cells_to_loads $block $kept 5.0
     legalize_new_cells $block $kept
     report_slack "repaired again and legalized"
 }
@@ -397,11 +412,12 @@ if {[llength $unguided]} {
 utl::info FLW 944 "$rerouted nets touched by the repair are routed again"
 
 set_propagated_clock [all_clocks]
-# Cells whose pins had no access point in the detailed router's third iteration in top-r9 and top-r10, though the
-# round did not change them (the first also has the same neighbours within 3 um in top-r9's result as in the ECO's
-# input; the second was not looked at). Each time the router stopped after about 55 minutes and went on once the
-# nets near the cell had lost their wires, so they lose them before the first attempt.
-foreach name [list {u_width/entries\[41\]\[2\]$_DFFE_PP_} {u_reduce/g_capture\[4\].held\[201\]$_DFF_P_}] {
+# Cells whose pins had no access point in the detailed router's third iteration in top-r9, top-r10 and top-r11,
+# though the round did not change them (the first also has the same neighbours within 3 um in top-r9's result as in
+# the ECO's input; the others were not looked at). Each time the router stopped after about 55 minutes and went on
+# once the nets near the cell had lost their wires, so they lose them before the first attempt.
+foreach name [list {u_width/entries\[41\]\[2\]$_DFFE_PP_} {u_reduce/g_capture\[4\].held\[201\]$_DFF_P_} \
+        {u_result/g_entry\[10\].word\[343\]$_DFF_P_}] {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
         set inst [$block findInst [string map {\\ {}} $name]]

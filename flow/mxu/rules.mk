@@ -88,7 +88,7 @@ ECO_FINAL_SETTINGS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 CORNERS="slow typical
     TYPICAL_LIB_FILES="\$$(TC_NLDM_LIB_FILES) \$$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(call work,mxu_tile)/mxu_tile_typical.lib"
 mxu-eco-final: mxu-eco
 	@STAGE_KEY='$(STAGE_KEY) $(ECO_FINAL_SETTINGS)' $(call stage,mxu,eco_final) $(call work,mxu)/final.gds \
-	    $(call work,mxu)/eco.stamp $(call config,mxu) $(TOP_SDC) flow/mxu/eco_final.tcl flow/mxu/eco_route.tcl \
+	    $(call work,mxu)/eco.stamp $(call config,mxu) $(TOP_SDC) flow/mxu/eco_final.tcl flow/mxu/eco_route.tcl flow/mxu/supply_eco.tcl \
 	    flow/mxu/route.tcl flow/mxu/rc.tcl flow/mxu/final.tcl $(call work,mxu_tile)/finish.stamp -- \
 	    sh -c '$(top_orfs) run RUN_SCRIPT=flow/mxu/eco_final.tcl RUN_LOG_NAME_STEM=8_eco_final $(ECO_FINAL_SETTINGS) && \
 	        $(top_orfs) do-6_final.sdc do-6_report do-gds && \
