@@ -10,8 +10,8 @@ TOP_PLACE := flow/mxu/scan_enable.tcl flow/mxu/post_place.tcl
 TOP_REPORTS := flow/common/report.tcl flow/mxu/report.tcl flow/mxu/picture.py
 top_orfs = $(call orfs,mxu) $(TOP_VIEWS)
 
-.PHONY: top mxu-synth mxu-floorplan mxu-place mxu-cts mxu-route mxu-finish mxu-eco mxu-eco-final clean-mxu
-top: mxu-eco-final
+.PHONY: top mxu-synth mxu-floorplan mxu-place mxu-cts mxu-route mxu-finish mxu-eco mxu-eco-final mxu-eco-last clean-mxu
+top: mxu-eco-last
 
 mxu-synth: mxu_tile-views
 	@$(call stage,mxu,synth) $(call results,mxu)/1_synth.odb \
@@ -81,16 +81,29 @@ mxu-eco: mxu-finish
 	        cp $(call results,mxu)/6_final.odb $(call work,mxu)/eco.odb'
 
 # The second ECO round (flow/mxu/eco_final.tcl) repairs on the ECO's extraction at the slow, typical and fast
-# corners and routes again only the nets that it touches; the final report extracts the result again, and the tile's
-# GDS is merged into the top's. The SRAM model has no GDS, and its cells stay empty. Its settings are part of the
-# stage's key.
+# corners and routes again only the nets that it touches; the final report extracts the result again, and the stage
+# keeps that database and extraction for the last round. Its settings are part of the stage's key.
 ECO_FINAL_SETTINGS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 CORNERS="slow typical fast" \
     TYPICAL_LIB_FILES="\$$(TC_NLDM_LIB_FILES) \$$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(call work,mxu_tile)/mxu_tile_typical.lib"
 mxu-eco-final: mxu-eco
-	@STAGE_KEY='$(STAGE_KEY) $(ECO_FINAL_SETTINGS)' $(call stage,mxu,eco_final) $(call work,mxu)/final.gds \
+	@STAGE_KEY='$(STAGE_KEY) $(ECO_FINAL_SETTINGS)' $(call stage,mxu,eco_final) $(call work,mxu)/eco_final.odb \
 	    $(call work,mxu)/eco.stamp $(call config,mxu) $(TOP_SDC) flow/mxu/eco_final.tcl flow/mxu/eco_route.tcl flow/mxu/supply_eco.tcl \
 	    flow/mxu/route.tcl flow/mxu/rc.tcl flow/mxu/final.tcl $(call work,mxu_tile)/finish.stamp -- \
 	    sh -c '$(top_orfs) run RUN_SCRIPT=flow/mxu/eco_final.tcl RUN_LOG_NAME_STEM=8_eco_final $(ECO_FINAL_SETTINGS) && \
+	        $(top_orfs) do-6_final.sdc do-6_report && \
+	        cp $(call results,mxu)/6_final.spef $(call work,mxu)/eco_final.spef && \
+	        cp $(call results,mxu)/6_final.odb $(call work,mxu)/eco_final.odb'
+
+# The last ECO round (flow/mxu/eco_last.tcl) repairs on the second round's extraction in the same way; the final
+# report extracts the result again, and the tile's GDS is merged into the top's. The SRAM model has no GDS, and its
+# cells stay empty. Its settings are part of the stage's key.
+ECO_LAST_SETTINGS := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=6 CORNERS="slow typical fast" \
+    TYPICAL_LIB_FILES="\$$(TC_NLDM_LIB_FILES) \$$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(call work,mxu_tile)/mxu_tile_typical.lib"
+mxu-eco-last: mxu-eco-final
+	@STAGE_KEY='$(STAGE_KEY) $(ECO_LAST_SETTINGS)' $(call stage,mxu,eco_last) $(call work,mxu)/final.gds \
+	    $(call work,mxu)/eco_final.stamp $(call config,mxu) $(TOP_SDC) flow/mxu/eco_last.tcl flow/mxu/eco_route.tcl \
+	    flow/mxu/route.tcl flow/mxu/rc.tcl flow/mxu/final.tcl $(call work,mxu_tile)/finish.stamp -- \
+	    sh -c '$(top_orfs) run RUN_SCRIPT=flow/mxu/eco_last.tcl RUN_LOG_NAME_STEM=9_eco_last $(ECO_LAST_SETTINGS) && \
 	        $(top_orfs) do-6_final.sdc do-6_report do-gds && \
 	        cp $(call results,mxu)/6_final.odb $(call work,mxu)/final.odb && \
 	        cp $(call results,mxu)/6_final.gds $(call work,mxu)/final.gds'
