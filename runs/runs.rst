@@ -24,4 +24,5 @@ tile-r4 288 nm weight pins      sign-off PASS     +65.1     0         +8.4      
 top-r8 ECO sees its changes     sign-off FAIL     −40.7     −305.8    −23.4     0          0     9,011       `top-r8 <top-r8.rst>`_
 top-r9 second ECO round         sign-off FAIL     −110.7    −752.8    −105.7    —          3     9,036       `top-r9 <top-r9.rst>`_
 top-r10 legal clock-cell moves  sign-off FAIL     −141.1    −1,482.8  −115.7    —          0     9,037       `top-r10 <top-r10.rst>`_
+top-r12 halo stacks, hold cells sign-off FAIL     −28.5     −161.1    +29.3     —          0     9,037       `top-r12 <top-r12.rst>`_
 =============================== ================= ========= ========= ========= ========== ===== =========== ==========================

@@ -17,20 +17,22 @@ the ports and registers in [the interface specification](doc/interface.rst), and
 ## Status
 
 The design is **not signed off**. `mxu_tile` passes its whole sign-off run (SIGNOFF PASS, run tile-r4, with its north weight pins 288 nm deep). The top
-`mxu`, with the tile master placed eight times, was last signed off whole in run top-r10 (runs/top-r10.rst), the
-second run of a second ECO round on the final routing (`flow/mxu/eco_final.tcl`): SIGNOFF FAIL, 25 checks passing,
-among them routing (no marker), DRC, LVS, grid, equivalence, gate simulation and the static drop (VSS 1.93%, VDD
-1.75% against 2%; it was 2.49% in top-r8). Open there: setup -141.1 ps at SS (23 endpoints), hold -179.4 ps at FF
-(2,641 endpoints), port skew (115 ps at SS), clock pin slew at TT (67 ps), and slew and capacitance behind new hold
-buffers (up to 1,175 ps and 42 fF). The round moved 31 clock cells onto free sites nearer their supply vias, which
-keeps the drop fixed, but every net that it touches is routed again around a full M6, and the moved cells' clock
-nets came out with up to three times their capacitance. The round now leaves the clock cells in place
-(commit 063f6ae, not yet run through sign-off); the drop then needs another remedy. The previous runs, top-r8
-(setup -40.7 ps, hold -23.4 ps, clocks and routing passing, drop 2.49%) and top-r9, are in runs/. Each open item
-stands with its figure in [signoff/pending](signoff/pending).
-Flat timing across the hierarchy (`make check-flat`) on top-r10 finds the same setup miss as sign-off (-141.05 ps)
-and hold -216.00 ps at FF; the tiles' internal hold at FF is -14.98 to 8.40 ps flat against 8.40 ps alone. The
-combined static drop of both levels (`make check-ir-total`) passes on top-r10: VDD 2.63% and VSS 2.44% against 3%.
+`mxu`, with the tile master placed eight times, was last signed off whole in run top-r12 (runs/top-r12.rst), of the
+second ECO round on the final routing (`flow/mxu/eco_final.tcl`) at commit 24cdc3a: SIGNOFF FAIL, 24 checks passing,
+among them hold at SS, TT and FF in both modes (worst +6.0 ps at FF), the clock checks (port skew, clock pin slew),
+the static drop (VSS 1.93%, VDD 1.75% against 2%), DRC, grid, equivalence and gate simulation. The round leaves the
+clock cells in place, joins the rails beside far clock cells to the tiles' halo straps by via stacks, and moves its
+hold delay cells to their loads. Open there: setup -28.5 ps at SS (9 endpoints on `u_result`'s read_index fan-out
+tree), slew 334 ps at 4 pins against 320 ps, and three shorts (routing) and one short (LVS) from seven halo via stacks
+that stand over the edges of two SRAMs. A last ECO round on that result and its own extraction
+(`flow/mxu/eco_last.tcl`, commit c379fcc) removes those stacks and repairs setup, slew and hold on the extracted
+wires; it has no sign-off run yet. The earlier runs (top-r8: setup -40.7 ps, hold -23.4 ps, drop 2.49%; top-r10:
+setup -141.1 ps, hold -179.4 ps) are in runs/. Each open item stands with its figure in
+[signoff/pending](signoff/pending).
+Flat timing across the hierarchy (`make check-flat`) on top-r12 finds the same setup miss as sign-off (-28.49 ps)
+and hold -2.40 ps at FF (sign-off, with the tile's Liberty views: +6.0 ps); the tiles' internal hold at FF is 6.74 to
+8.40 ps flat against 8.40 ps alone. The combined static drop of both levels (`make check-ir-total`) passes on
+top-r12: VDD 2.63% and VSS 2.44% against 3%.
 
 The RTL is frozen at commit b305103 (specification, RTL freeze): the top's runs called for no RTL change, and
 coverage is 100% of lines and branches in the tile and 99.5% and 99.3% in the top.
@@ -39,10 +41,10 @@ coverage is 100% of lines and branches in the tile and 99.5% and 99.3% in the to
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | tile +65.1 ps signed off; top -141.1 ps in sign-off (23 endpoints; -40.7 ps in top-r8) | tile-r4, top-r10 |
-| hold at FF, 10 ps uncertainty | hold slack >= 0 | tile +8.4 ps signed off; top -179.4 ps at FF in sign-off (2,641 endpoints; -23.4 ps in top-r8) | tile-r4, top-r10 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | tile +65.1 ps signed off; top -28.5 ps in sign-off (9 endpoints) | tile-r4, top-r12 |
+| hold at FF, 10 ps uncertainty | hold slack >= 0 | tile +8.4 ps signed off; top +6.0 ps at FF in sign-off (flat timing: -2.40 ps) | tile-r4, top-r12 |
 | `aclk` 500 MHz, synchronous | setup slack >= 0 | top: worst `aclk` endpoint +100 ps with the flow's extracted parasitics | top-r4 |
-| modes `func` and `shift` (100 MHz) | both timed | tile: both pass sign-off; top: both timed, hold misses in both | tile-r4, top-r4 |
+| modes `func` and `shift` (100 MHz) | both timed | tile: both pass sign-off; top: both timed, hold passes in both, setup misses in `func` | tile-r4, top-r12 |
 | link, result and AXI port budgets | 400, 450 and 1000 ps | held by the constraints; top early sign-off passes | CI |
 | reduction latency | <= 5 cycles | 4 register stages | `scripts/reduction_stages.py` |
 | issue bubbles | 0 | 0 (workload run, 4,797 cycles) | bench |
@@ -50,10 +52,10 @@ coverage is 100% of lines and branches in the tile and 99.5% and 99.3% in the to
 | channels between partitions | <= 12 um | 9.94 and 10.06 um | top-r2, `scripts/check_floorplan.py` |
 | outline | about 5:1 | 739.6 x 142.6 um (5.2:1) | top-r3 |
 | SLVT share | <= 25% at each level | tile 19.7%, top 0% | tile-r4, top-r3 |
-| static IR drop | 3% per rail: 1.0% tile, 2.0% top | tile 0.88%; top VDD 1.75%, VSS 1.93% in sign-off (top-r8: VSS 2.49%); both levels together VDD 2.63%, VSS 2.44% | tile-r4, top-r10 |
+| static IR drop | 3% per rail: 1.0% tile, 2.0% top | tile 0.88%; top VDD 1.75%, VSS 1.93% in sign-off (top-r8: VSS 2.49%); both levels together VDD 2.63%, VSS 2.44% | tile-r4, top-r12 |
 | layers | tile M1-M5, top M1-M7, M8-M9 power | tile routed on M2-M5; top routed on M2-M7 | tile-r3, top-r4 |
 | cells | about 211,000 | tile 19,826 and top 49,960 after their clock trees: about 209,000 | tile-r3, top-r4 |
-| sign-off | SIGNOFF PASS at both levels | `mxu_tile` PASS; `mxu` FAIL, see the status above | tile-r4, top-r10 |
+| sign-off | SIGNOFF PASS at both levels | `mxu_tile` PASS; `mxu` FAIL, see the status above | tile-r4, top-r12 |
 
 Every figure of the top rests on the SRAM's typical-only timing view with a 10% derate, so those are estimates.
 
@@ -78,7 +80,7 @@ The project needs the machine's EDA tools and nothing from a package registry:
 | `make mxu_tile-place` | tile synthesis, floorplan and placement (databases under `build/mxu_tile/`) |
 | `make tile` | the tile through GDS and its timing views |
 | `make mxu-place` | top synthesis, floorplan and placement with the tile as a macro |
-| `make top` | the top through its clock tree, routing, the ECO on the routed database (`flow/mxu/eco.tcl`), a second ECO round that routes only the nets it touches (`flow/mxu/eco_final.tcl`) and GDS, on the finished tile's views |
+| `make top` | the top through its clock tree, routing, the ECO on the routed database (`flow/mxu/eco.tcl`), a second ECO round that routes only the nets it touches (`flow/mxu/eco_final.tcl`), a last round in the same way on the second round's extraction (`flow/mxu/eco_last.tcl`) and GDS, on the finished tile's views |
 | `make check-scan-tile`, `check-scan-top`, `check-xreset`, `check-capture-fault`, `check-selftest` | scan shift through every chain, the four-state reset simulation, a stuck clock-gate enable seen in capture, and those checks on bad inputs |
 | `signoff run signoff/mxu_tile.toml` | the tile's whole sign-off run (about 9 minutes on 6 cores) |
 | `signoff run signoff/mxu.toml` | the top's whole sign-off run (27 minutes for top-r7, most of it DRC); it needs the tile's passing run under `build/signoff/mxu_tile` |
