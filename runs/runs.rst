@@ -25,4 +25,5 @@ top-r8 ECO sees its changes     sign-off FAIL     −40.7     −305.8    −23.
 top-r9 second ECO round         sign-off FAIL     −110.7    −752.8    −105.7    —          3     9,036       `top-r9 <top-r9.rst>`_
 top-r10 legal clock-cell moves  sign-off FAIL     −141.1    −1,482.8  −115.7    —          0     9,037       `top-r10 <top-r10.rst>`_
 top-r12 halo stacks, hold cells sign-off FAIL     −28.5     −161.1    +29.3     —          0     9,037       `top-r12 <top-r12.rst>`_
+top-r13 last ECO round          sign-off PASS     +2.1      0         +29.5     —          0     9,053       `top-r13 <top-r13.rst>`_
 =============================== ================= ========= ========= ========= ========== ===== =========== ==========================

@@ -16,23 +16,25 @@ the ports and registers in [the interface specification](doc/interface.rst), and
 
 ## Status
 
-The design is **not signed off**. `mxu_tile` passes its whole sign-off run (SIGNOFF PASS, run tile-r4, with its north weight pins 288 nm deep). The top
-`mxu`, with the tile master placed eight times, was last signed off whole in run top-r12 (runs/top-r12.rst), of the
-second ECO round on the final routing (`flow/mxu/eco_final.tcl`) at commit 24cdc3a: SIGNOFF FAIL, 24 checks passing,
-among them hold at SS, TT and FF in both modes (worst +6.0 ps at FF), the clock checks (port skew, clock pin slew),
-the static drop (VSS 1.93%, VDD 1.75% against 2%), DRC, grid, equivalence and gate simulation. The round leaves the
-clock cells in place, joins the rails beside far clock cells to the tiles' halo straps by via stacks, and moves its
-hold delay cells to their loads. Open there: setup -28.5 ps at SS (9 endpoints on `u_result`'s read_index fan-out
-tree), slew 334 ps at 4 pins against 320 ps, and three shorts (routing) and one short (LVS) from seven halo via stacks
-that stand over the edges of two SRAMs. A last ECO round on that result and its own extraction
-(`flow/mxu/eco_last.tcl`, commit c379fcc) removes those stacks and repairs setup, slew and hold on the extracted
-wires; it has no sign-off run yet. The earlier runs (top-r8: setup -40.7 ps, hold -23.4 ps, drop 2.49%; top-r10:
-setup -141.1 ps, hold -179.4 ps) are in runs/. Each open item stands with its figure in
-[signoff/pending](signoff/pending).
-Flat timing across the hierarchy (`make check-flat`) on top-r12 finds the same setup miss as sign-off (-28.49 ps)
-and hold -2.40 ps at FF (sign-off, with the tile's Liberty views: +6.0 ps); the tiles' internal hold at FF is 6.74 to
-8.40 ps flat against 8.40 ps alone. The combined static drop of both levels (`make check-ir-total`) passes on
-top-r12: VDD 2.63% and VSS 2.44% against 3%.
+Both levels pass their whole sign-off runs. `mxu_tile`: SIGNOFF PASS, run tile-r4, with its north weight pins
+288 nm deep. `mxu`, with the tile master placed eight times: SIGNOFF PASS in run top-r13 (runs/top-r13.rst) of commit
+c379fcc, 29 checks passing, with setup +2.06 ps and hold +3.02 ps over both modes and all corners and a static drop of
+VSS 1.93% and VDD 1.75% against 2%; its figures are recorded in runs/signoff.csv. That database comes from three ECO
+rounds on the routed top:
+- the ECO (`flow/mxu/eco.tcl`);
+- a second round (`flow/mxu/eco_final.tcl`). It keeps the clock cells in place, joins the rails beside far clock
+  cells to the tiles' halo straps with via stacks, and moves its hold delay cells to their loads. Its run top-r12
+  (runs/top-r12.rst) left setup -28.5 ps, slew at 4 pins, and shorts at seven stacks over two SRAMs' edges;
+- a last round on that result and its own extraction (`flow/mxu/eco_last.tcl`), which mended those.
+
+Still open, in [signoff/pending](signoff/pending):
+- Flat timing across the hierarchy (`make check-flat`) fails on one hold endpoint at FF. `act_data[169]` to
+  `g_slot[5].u_fill_slice/input_word[9]` reads -1.22 ps there; sign-off passes it. Flat setup is +2.06 ps, as in
+  sign-off. The tiles' internal hold at FF is 6.74 to 8.40 ps flat against 8.40 ps alone.
+
+The combined static drop of both levels (`make check-ir-total`) passes on top-r13: VDD 2.63% and VSS 2.44% against 3%.
+
+Only the SRAM's typical timing view exists, so paths through the SRAMs are estimates (see below).
 
 The RTL is frozen at commit b305103 (specification, RTL freeze): the top's runs called for no RTL change, and
 coverage is 100% of lines and branches in the tile and 99.5% and 99.3% in the top.
@@ -41,10 +43,10 @@ coverage is 100% of lines and branches in the tile and 99.5% and 99.3% in the to
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | tile +65.1 ps signed off; top -28.5 ps in sign-off (9 endpoints) | tile-r4, top-r12 |
-| hold at FF, 10 ps uncertainty | hold slack >= 0 | tile +8.4 ps signed off; top +6.0 ps at FF in sign-off (flat timing: -2.40 ps) | tile-r4, top-r12 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | tile +65.1 ps signed off; top +2.06 ps signed off (flat timing +2.06 ps) | tile-r4, top-r13 |
+| hold at FF, 10 ps uncertainty | hold slack >= 0 | tile +8.4 ps signed off; top +3.02 ps signed off (flat timing: -1.22 ps at one endpoint at FF) | tile-r4, top-r13 |
 | `aclk` 500 MHz, synchronous | setup slack >= 0 | top: worst `aclk` endpoint +100 ps with the flow's extracted parasitics | top-r4 |
-| modes `func` and `shift` (100 MHz) | both timed | tile: both pass sign-off; top: both timed, hold passes in both, setup misses in `func` | tile-r4, top-r12 |
+| modes `func` and `shift` (100 MHz) | both timed | both pass sign-off at both levels | tile-r4, top-r13 |
 | link, result and AXI port budgets | 400, 450 and 1000 ps | held by the constraints; top early sign-off passes | CI |
 | reduction latency | <= 5 cycles | 4 register stages | `scripts/reduction_stages.py` |
 | issue bubbles | 0 | 0 (workload run, 4,797 cycles) | bench |
@@ -52,10 +54,10 @@ coverage is 100% of lines and branches in the tile and 99.5% and 99.3% in the to
 | channels between partitions | <= 12 um | 9.94 and 10.06 um | top-r2, `scripts/check_floorplan.py` |
 | outline | about 5:1 | 739.6 x 142.6 um (5.2:1) | top-r3 |
 | SLVT share | <= 25% at each level | tile 19.7%, top 0% | tile-r4, top-r3 |
-| static IR drop | 3% per rail: 1.0% tile, 2.0% top | tile 0.88%; top VDD 1.75%, VSS 1.93% in sign-off (top-r8: VSS 2.49%); both levels together VDD 2.63%, VSS 2.44% | tile-r4, top-r12 |
+| static IR drop | 3% per rail: 1.0% tile, 2.0% top | tile 0.88%; top VDD 1.75%, VSS 1.93% in sign-off (top-r8: VSS 2.49%); both levels together VDD 2.63%, VSS 2.44% | tile-r4, top-r13 |
 | layers | tile M1-M5, top M1-M7, M8-M9 power | tile routed on M2-M5; top routed on M2-M7 | tile-r3, top-r4 |
 | cells | about 211,000 | tile 19,826 and top 49,960 after their clock trees: about 209,000 | tile-r3, top-r4 |
-| sign-off | SIGNOFF PASS at both levels | `mxu_tile` PASS; `mxu` FAIL, see the status above | tile-r4, top-r12 |
+| sign-off | SIGNOFF PASS at both levels | `mxu_tile` PASS; `mxu` PASS | tile-r4, top-r13 |
 
 Every figure of the top rests on the SRAM's typical-only timing view with a 10% derate, so those are estimates.
 
