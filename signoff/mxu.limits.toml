@@ -84,3 +84,9 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_issue_bubbles"
 max = 0
+
+# The outline: eight tiles at 58% utilization, their channels and bank columns, and the center column,
+# 739.584 x 142.560 um.
+[[goal]]
+figure = "die_area_um2"
+max = 105500

@@ -20,3 +20,8 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+# The tile outline at 58% utilization, 42.336 x 125.280 um.
+[[goal]]
+figure = "die_area_um2"
+max = 5310
