@@ -287,7 +287,7 @@ module mxu_tb;
     end else if (!(act_valid && !act_ready)) begin
       if (sent < 4 * act_steps && cycle + 1 >= act_from && random_below(100) >= act_idle_pct) begin
         act_valid <= 1'b1;
-        act_data <= beat_of(steps[sent / 4], sent % 4);
+        act_data <= beat_of(steps[(sent / 4) % (STEPS_PER_PASS * case_passes)], sent % 4);
       end else begin
         act_valid <= 1'b0;
         act_data <= {8{random_state}};
@@ -327,7 +327,7 @@ module mxu_tb;
     end else if (!(wgt_valid && !wgt_ready)) begin
       if (sent < wgt_words && cycle + 1 >= wgt_next && random_below(100) >= wgt_idle_pct) begin
         wgt_valid <= 1'b1;
-        wgt_data <= weights[sent / WORDS_PER_PASS][sent % WORDS_PER_PASS];
+        wgt_data <= weights[(sent / WORDS_PER_PASS) % case_passes][sent % WORDS_PER_PASS];
       end else begin
         wgt_valid <= 1'b0;
         wgt_data <= {4{random_state}};
@@ -354,10 +354,12 @@ module mxu_tb;
     endcase
   endfunction
 
-  // result ready: 0 high, 1 toggled every cycle, 2 random, 3 low, 4 changing phases, 5 the case's pattern
+  // result ready: 0 high, 1 toggled every cycle, 2 random, 3 low, 4 changing phases, 5 the case's pattern,
+  // 6 high for the next res_budget transfers
   int res_mode = 0;
   int res_phase = 0;
   int res_phase_end = 0;
+  int res_budget = 0;
   always @(posedge clk) begin
     int mode;
     mode = res_mode;
@@ -370,6 +372,11 @@ module mxu_tb;
     end
     case (mode)
       5: res_ready <= ready_pattern(cycle + 1 - timing_base);
+      6: begin
+        if (res_valid && res_ready)
+          res_budget--;
+        res_ready <= res_budget > 0;
+      end
       0: res_ready <= 1'b1;
       1: res_ready <= !res_ready;
       2: res_ready <= random_below(2) == 0;
@@ -646,28 +653,30 @@ module mxu_tb;
 
   function automatic void check_result();
     int s;
+    int index;
     result_t got;
     s = res_count;
+    index = s % (STEPS_PER_PASS * case_passes);
     got = res_data;
     count_results++;
     if (s >= stream_steps) begin
       fail($sformatf("result %0d beyond the %0d steps sent", s, stream_steps));
       return;
     end
-    if (got != expected[s]) begin
+    if (got != expected[index]) begin
       mismatch_reported++;
       if (mismatch_reported <= 6)
         for (int column = 0; column < COLUMNS; column++)
-          if (got[24*column +: 24] != expected[s][24*column +: 24])
+          if (got[24*column +: 24] != expected[index][24*column +: 24])
             fail($sformatf("step %0d (pass %0d step %0d) column %0d: %0d, expected %0d", s, s / STEPS_PER_PASS,
-                           s % STEPS_PER_PASS, column, $signed(got[24*column +: 24]), $signed(expected[s][24*column +: 24])));
+                           s % STEPS_PER_PASS, column, $signed(got[24*column +: 24]), $signed(expected[index][24*column +: 24])));
       if (mismatch_reported > 6)
         errors++;
     end
-    res_signature = signature_add(s % STEPS_PER_PASS == 0 ? 32'd0 : res_signature, got);
-    if (s % STEPS_PER_PASS == STEPS_PER_PASS - 1 && res_signature != case_signature[s / STEPS_PER_PASS])
-      fail($sformatf("pass %0d: result signature %h, the model gives %h", s / STEPS_PER_PASS, res_signature, case_signature[s / STEPS_PER_PASS]));
-    res_fire_cycle[s] = cycle;
+    res_signature = signature_add(index % STEPS_PER_PASS == 0 ? 32'd0 : res_signature, got);
+    if (index % STEPS_PER_PASS == STEPS_PER_PASS - 1 && res_signature != case_signature[index / STEPS_PER_PASS])
+      fail($sformatf("pass %0d: result signature %h, the model gives %h", s / STEPS_PER_PASS, res_signature, case_signature[index / STEPS_PER_PASS]));
+    res_fire_cycle[s % MAX_STEPS] = cycle;
     if (timing_exact && cycle - timing_base != case_fire[s]) begin
       timing_reported++;
       if (timing_reported <= 5)
@@ -893,6 +902,7 @@ module mxu_tb;
   logic [3:0] mw_strb = '0;
   bit mr_address = 1'b0;
   int mr_cycle = 0;
+  int mr_clk_cycle = 0;
   logic [7:0] mr_addr = '0;
   logic [31:0] mr_expected = '0;
   bit mr_known = 1'b0;
@@ -1040,6 +1050,7 @@ module mxu_tb;
       if (ar_fire) begin
         mr_address = 1'b1;
         mr_cycle = acycle;
+        mr_clk_cycle = cycle;
         mr_addr = s_axi_araddr;
         mr_known = 1'b0;
       end
@@ -1088,6 +1099,19 @@ module mxu_tb;
     wgt_paced = paced;
     wgt_base = timing_base;
     wgt_next = timing_base + (paced ? pass_wgt_start[0] : 0);
+  endtask
+
+  // more passes of the case, repeated, on links that have finished their last step and pass
+  task automatic continue_stream(input int passes);
+    @(negedge clk);
+    stream_steps += passes * STEPS_PER_PASS;
+    act_steps = passes * STEPS_PER_PASS;
+    act_sent = 0;
+    act_from = 0;
+    wgt_words = passes * WORDS_PER_PASS;
+    wgt_sent = 0;
+    wgt_paced = 1'b0;
+    wgt_next = 0;
   endtask
 
   task automatic stop_stream();
@@ -1181,6 +1205,44 @@ module mxu_tb;
       fail($sformatf("%s: STARVED reads %0d, the bench counted %0d link-starved cycles", what, value, ob_starved));
   endtask
 
+  // STARVED past 65,535 while a pass runs with no step stored. Every cycle counts, so a read
+  // started w aclk cycles later than another after the same CLEAR reads 2w more.
+  task automatic long_starved();
+    logic [31:0] first;
+    logic [31:0] spacing;
+    logic [31:0] value;
+    int delay;
+    axi_write(REG_COMMAND, 32'h1);
+    axi_read(REG_STARVED, first);
+    axi_read(REG_STARVED, value);
+    count_status += 2;
+    spacing = value - first;
+    if (first == 0 || first > 16 || spacing == 0 || spacing > 16)
+      fail($sformatf("STARVED reads %0d and %0d right after CLEAR", first, value));
+
+    // The first read lands where the lower half has just wrapped and the carry is in flight.
+    // That needs an even count at the first read, since CLEAR and capture are both on aclk edges.
+    if (first[0])
+      fail($sformatf("STARVED reads %0d right after CLEAR, so no read can land on 65,536", first));
+    delay = int'((32'h1_0000 - first) / 2);
+    axi_write(REG_COMMAND, 32'h1);
+    repeat (delay) @(posedge s_axi_aclk);
+    axi_read(REG_STARVED, value);
+    count_status++;
+    if (value !== first + 2 * delay)
+      fail($sformatf("STARVED reads %h after %0d aclk cycles, expected %h", value, delay, first + 2 * delay));
+    axi_read(REG_STARVED, value);
+    count_status++;
+    if (value !== first + 2 * delay + spacing)
+      fail($sformatf("STARVED reads %h past 65,535, expected %h", value, first + 2 * delay + spacing));
+
+    // CLEAR empties both halves
+    axi_write(REG_COMMAND, 32'h1);
+    expect_register(REG_STARVED, first, "CLEAR past 65,535");
+  endtask
+
+  localparam logic [7:0] COUNTERS [3] = '{REG_PASSES, REG_RESULTS, REG_STARVED};
+
   // runs
   task automatic run_workload();
     load_case("workload");
@@ -1223,6 +1285,63 @@ module mxu_tb;
     check_starved("zeros");
     final_counters(case_passes, stream_steps, "zeros");
     expect_status(6'b000011, 6'b111111, "zeros drained");
+    long_results();
+  endtask
+
+  // RESULTS past 65,535: the case is repeated and the port is held after result 65,535. The
+  // upper half only reaches 1, since each further bit needs twice as many results.
+  localparam int LONG_PASSES = 255;
+  localparam int LONG_HOLD = 32'hFFFF;
+
+  task automatic long_results();
+    logic [31:0] value;
+    int passes;
+    @(negedge clk);
+    timing_exact = 1'b0;
+    obs_on = 1'b0;
+    obs_ready_check = 1'b0;
+    passes = case_passes + LONG_PASSES;
+    res_budget = LONG_HOLD - res_count;
+    res_mode = 6;
+    continue_stream(LONG_PASSES);
+    wait_results(LONG_HOLD, 5 * STEPS_PER_PASS * LONG_PASSES, "long stream");
+    wait_clk(40);
+    if (!res_valid)
+      fail("no result waiting after result 65,535");
+    expect_register(REG_RESULTS, LONG_HOLD, "lower half full");
+
+    // Result 65,536 leaves at the edge that takes the read address, is counted in the next
+    // cycle, and the read is captured in the cycle after that, while the carry is in flight.
+    @(posedge s_axi_aclk);
+    fork
+      axi_read(REG_RESULTS, value);
+      begin
+        #(SKEW);
+        res_budget = 1;
+      end
+    join
+    count_status++;
+    if (res_count != LONG_HOLD + 1 || res_fire_cycle[LONG_HOLD % MAX_STEPS] != mr_clk_cycle)
+      fail($sformatf("result 65,536 did not leave at the edge of the read address (%0d results)", res_count));
+    if (value !== LONG_HOLD + 1)
+      fail($sformatf("RESULTS read while the carry is in flight: %h, expected %h", value, LONG_HOLD + 1));
+    expect_register(REG_RESULTS, LONG_HOLD + 1, "upper half counted");
+
+    @(negedge clk);
+    res_mode = 0;
+    wait_results(stream_steps, 5 * STEPS_PER_PASS * LONG_PASSES, "long stream");
+    wait_clk(20);
+    final_counters(passes, stream_steps, "long stream");
+    axi_read(REG_STARVED, value);
+    count_status++;
+    if (value < 32'h1_0000 || value > cycle)
+      fail($sformatf("STARVED %0d after a long stream from a slower link, %0d cycles after reset", value, cycle));
+
+    // a core reset clears both halves
+    core_reset(2, 0.3, 0);
+    wait_clk(8);
+    foreach (COUNTERS[i])
+      expect_register(COUNTERS[i], 0, "core reset after a long stream");
   endtask
 
   task automatic run_passes();
@@ -1421,6 +1540,7 @@ module mxu_tb;
         fail($sformatf("STARVED %0d after two CLEAR writes, %0d after one", value, once));
     end
     expect_register(REG_PASSES, 0, "after CLEAR");
+    long_starved();
 
     // steps run; ENABLE cleared mid-pass stops at a step boundary and resumes
     @(negedge clk);
@@ -1458,8 +1578,6 @@ module mxu_tb;
     expect_register(REG_RESULTS, 0, "after CLEAR");
     expect_register(REG_STARVED, 0, "after CLEAR with no pass running");
   endtask
-
-  localparam logic [7:0] COUNTERS [3] = '{REG_PASSES, REG_RESULTS, REG_STARVED};
 
   // core reset after each beat position of a step, mid weight stream, and on the result link
   task automatic run_reset_core();
@@ -1799,7 +1917,7 @@ module mxu_tb;
       seed_value = 1;
     random_state = 32'h9E37_79B9 ^ (32'(seed_value) * 32'h85EB_CA6B);
     if (!$value$plusargs("limit_ns=%d", limit_ns))
-      limit_ns = 40000;
+      limit_ns = test_name == "zeros" ? 320000 : test_name == "axi" ? 120000 : 40000;
     fork
       begin
         #(limit_ns * 1.0);
