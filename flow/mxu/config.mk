@@ -39,8 +39,8 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export MACRO_PLACE_HALO = 1.08 1.08
 export PDN_TCL = flow/mxu/pdn.tcl
-# fewer supply stacks over the SRAMs after the grid is built
-export POST_PDN_TCL = flow/mxu/pdn_thin.tcl
+# fewer supply stacks over the SRAMs, and stacks from the rails to the tiles' halo straps, after the grid is built
+export POST_PDN_TCL = flow/mxu/pdn_post.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -71,6 +71,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # routing
 export FASTROUTE_TCL = flow/mxu/route.tcl
+# every routing session logs that the tile master has no M5 obstruction, and the M6 tracks over a tile
+export PRE_GLOBAL_ROUTE_TCL = flow/mxu/route_abstract.tcl
+export PRE_DETAIL_ROUTE_TCL = flow/mxu/route_abstract.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/mxu/grt.tcl
 
 # finish

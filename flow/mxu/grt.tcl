@@ -5,6 +5,8 @@
 # than placement foresaw (a status net into the AXI registers had 58 fF and 979 ps of slew in top-r3), then
 # repair_timing mends setup, and hold last with the delay cells free (only then), as after the tree.
 utl::info FLW 950 "repair after global routing"
+source flow/mxu/eco_procs.tcl
+set block [ord::get_db_block]
 
 global_route -start_incremental
 repair_design_helper
@@ -15,9 +17,13 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing_helper -setup
 set ::env(HOLD_SLACK_MARGIN) 0
-# the delay cells only for hold: repair_design and setup repair would take them as weak buffers
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+# The delay cells only for hold, since repair_design and setup repair would take them as weak buffers. HB4xp67
+# stays barred: in top-r8 three of them on partial-sum wires reached 320.9 ps of slew at SS. Each delay cell then
+# moves to its loads, so that a wire across a tile stays on the driver's net (flow/mxu/eco_procs.tcl).
+set placed_before [placed_masters $block]
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_*}]
 repair_timing_helper -hold -max_buffer_percent 20
+move_hold_cells_to_loads $block $placed_before 5.0
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt

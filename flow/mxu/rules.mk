@@ -3,15 +3,15 @@ TOP_RTL := $(call setting,mxu,VERILOG_FILES)
 TOP_SDC := flow/mxu/flow.sdc sdc/mxu.func.sdc sdc/mxu.shift.sdc
 TOP_VIEWS := MXU_TILE_LEF=$(call work,mxu)/mxu_tile.lef MXU_TILE_LIB=$(call work,mxu_tile)/mxu_tile_slow.lib \
     MXU_TILE_FAST_LIB=$(call work,mxu_tile)/mxu_tile_fast.lib MXU_TILE_GDS=$(call work,mxu_tile)/final.gds
-TOP_FLOORPLAN := flow/mxu/geometry.tcl flow/mxu/outline.tcl flow/mxu/pins.tcl flow/mxu/macros.tcl flow/mxu/pdn.tcl flow/mxu/pdn_thin.tcl \
+TOP_FLOORPLAN := flow/mxu/geometry.tcl flow/mxu/outline.tcl flow/mxu/pins.tcl flow/mxu/macros.tcl flow/mxu/pdn.tcl flow/mxu/pdn_post.tcl flow/mxu/supply.tcl \
     flow/mxu/bumps.tcl flow/mxu/route.tcl
 TOP_SCAN := flow/mxu/scan.tcl flow/common/scan.tcl
 TOP_PLACE := flow/mxu/scan_enable.tcl flow/mxu/post_place.tcl
 TOP_REPORTS := flow/common/report.tcl flow/mxu/report.tcl flow/mxu/picture.py
 top_orfs = $(call orfs,mxu) $(TOP_VIEWS)
 
-.PHONY: top mxu-synth mxu-floorplan mxu-place mxu-cts mxu-route mxu-finish mxu-eco mxu-eco-final mxu-eco-last clean-mxu
-top: mxu-eco-last
+.PHONY: top mxu-synth mxu-floorplan mxu-place mxu-cts mxu-route mxu-finish mxu-eco clean-mxu
+top: mxu-eco
 
 mxu-synth: mxu_tile-views
 	@$(call stage,mxu,synth) $(call results,mxu)/1_synth.odb \
@@ -52,7 +52,7 @@ mxu-cts: mxu-place
 # and repaired hold with buffers alone, which took over 40 minutes in top-r3.
 mxu-route: mxu-cts
 	@$(call stage,mxu,route) $(call results,mxu)/5_route.odb \
-	    $(call work,mxu)/cts.stamp $(call config,mxu) flow/mxu/grt.tcl -- \
+	    $(call work,mxu)/cts.stamp $(call config,mxu) flow/mxu/grt.tcl flow/mxu/route_abstract.tcl flow/mxu/eco_procs.tcl -- \
 	    $(top_orfs) do-route SKIP_INCREMENTAL_REPAIR=1
 
 # The finish stage keeps its database and parasitics as the ECO's starting point.
@@ -63,47 +63,17 @@ mxu-finish: mxu-route
 	        cp $(call results,mxu)/6_final.spef $(call work,mxu)/routed.spef && \
 	        cp $(call results,mxu)/6_final.odb $(call work,mxu)/routed.odb'
 
-# The ECO repairs setup and hold on the routed database with its extracted parasitics (flow/mxu/eco.tcl); the final
-# report then extracts it again, and the stage keeps that database and extraction for the second round.
-# ECO_REROUTE = touched routes again only the nets whose pins the repair changed or moved; all (which rebuilds the
-# grid and routes every net again) did not converge in top-r6; signal routes every signal net again, globally and in
-# detail, and keeps the grid (touched left three nets in pieces in top-r8, DRT-0206). The mode is part of the
-# stage's key.
-ECO_MARGINS := ECO_SETUP_MARGIN=8 ECO_HOLD_MARGIN=6 ECO_REROUTE=signal
+# The ECO (flow/mxu/eco.tcl) repairs the routed database in rounds on extracted parasitics and routes again only
+# the nets that it touches; the final report extracts the result again, and the tile's GDS is merged into the
+# top's. The SRAM model has no GDS, and its cells stay empty. The settings are part of the stage's key.
+ECO_SETTINGS := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=6 ECO_ROUNDS=3 CORNERS="slow typical fast" \
+    TYPICAL_LIB_FILES="\$$(TC_NLDM_LIB_FILES) \$$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(call work,mxu_tile)/mxu_tile_typical.lib"
 mxu-eco: mxu-finish
-	@STAGE_KEY='$(STAGE_KEY) $(ECO_MARGINS)' $(call stage,mxu,eco) $(call work,mxu)/eco.odb \
-	    $(call work,mxu)/finish.stamp $(call config,mxu) $(TOP_SDC) flow/mxu/eco.tcl flow/mxu/clock_leaves.tcl flow/mxu/port_skew.tcl flow/mxu/pdn_thin.tcl flow/mxu/route.tcl flow/mxu/rc.tcl \
-	    flow/mxu/pdn.tcl flow/mxu/geometry.tcl \
-	    flow/mxu/final.tcl $(call work,mxu_tile)/finish.stamp -- \
-	    sh -c '$(top_orfs) run RUN_SCRIPT=flow/mxu/eco.tcl RUN_LOG_NAME_STEM=7_eco $(ECO_MARGINS) && \
-	        $(top_orfs) do-6_final.sdc do-6_report && \
-	        cp $(call results,mxu)/6_final.spef $(call work,mxu)/eco.spef && \
-	        cp $(call results,mxu)/6_final.odb $(call work,mxu)/eco.odb'
-
-# The second ECO round (flow/mxu/eco_final.tcl) repairs on the ECO's extraction at the slow, typical and fast
-# corners and routes again only the nets that it touches; the final report extracts the result again, and the stage
-# keeps that database and extraction for the last round. Its settings are part of the stage's key.
-ECO_FINAL_SETTINGS := ECO_SETUP_MARGIN=5 ECO_HOLD_MARGIN=4 CORNERS="slow typical fast" \
-    TYPICAL_LIB_FILES="\$$(TC_NLDM_LIB_FILES) \$$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(call work,mxu_tile)/mxu_tile_typical.lib"
-mxu-eco-final: mxu-eco
-	@STAGE_KEY='$(STAGE_KEY) $(ECO_FINAL_SETTINGS)' $(call stage,mxu,eco_final) $(call work,mxu)/eco_final.odb \
-	    $(call work,mxu)/eco.stamp $(call config,mxu) $(TOP_SDC) flow/mxu/eco_final.tcl flow/mxu/eco_route.tcl flow/mxu/supply_eco.tcl \
-	    flow/mxu/route.tcl flow/mxu/rc.tcl flow/mxu/final.tcl $(call work,mxu_tile)/finish.stamp -- \
-	    sh -c '$(top_orfs) run RUN_SCRIPT=flow/mxu/eco_final.tcl RUN_LOG_NAME_STEM=8_eco_final $(ECO_FINAL_SETTINGS) && \
-	        $(top_orfs) do-6_final.sdc do-6_report && \
-	        cp $(call results,mxu)/6_final.spef $(call work,mxu)/eco_final.spef && \
-	        cp $(call results,mxu)/6_final.odb $(call work,mxu)/eco_final.odb'
-
-# The last ECO round (flow/mxu/eco_last.tcl) repairs on the second round's extraction in the same way; the final
-# report extracts the result again, and the tile's GDS is merged into the top's. The SRAM model has no GDS, and its
-# cells stay empty. Its settings are part of the stage's key.
-ECO_LAST_SETTINGS := ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=6 CORNERS="slow typical fast" \
-    TYPICAL_LIB_FILES="\$$(TC_NLDM_LIB_FILES) \$$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(call work,mxu_tile)/mxu_tile_typical.lib"
-mxu-eco-last: mxu-eco-final
-	@STAGE_KEY='$(STAGE_KEY) $(ECO_LAST_SETTINGS)' $(call stage,mxu,eco_last) $(call work,mxu)/final.gds \
-	    $(call work,mxu)/eco_final.stamp $(call config,mxu) $(TOP_SDC) flow/mxu/eco_last.tcl flow/mxu/eco_route.tcl \
-	    flow/mxu/route.tcl flow/mxu/rc.tcl flow/mxu/final.tcl $(call work,mxu_tile)/finish.stamp -- \
-	    sh -c '$(top_orfs) run RUN_SCRIPT=flow/mxu/eco_last.tcl RUN_LOG_NAME_STEM=9_eco_last $(ECO_LAST_SETTINGS) && \
+	@STAGE_KEY='$(STAGE_KEY) $(ECO_SETTINGS)' $(call stage,mxu,eco) $(call work,mxu)/final.gds \
+	    $(call work,mxu)/finish.stamp $(call config,mxu) $(TOP_SDC) flow/mxu/eco.tcl flow/mxu/eco_procs.tcl \
+	    flow/mxu/clock_leaves.tcl flow/mxu/port_skew.tcl flow/mxu/route.tcl flow/mxu/rc.tcl flow/mxu/final.tcl \
+	    $(call work,mxu_tile)/finish.stamp -- \
+	    sh -c '$(top_orfs) run RUN_SCRIPT=flow/mxu/eco.tcl RUN_LOG_NAME_STEM=7_eco $(ECO_SETTINGS) && \
 	        $(top_orfs) do-6_final.sdc do-6_report do-gds && \
 	        cp $(call results,mxu)/6_final.odb $(call work,mxu)/final.odb && \
 	        cp $(call results,mxu)/6_final.gds $(call work,mxu)/final.gds'

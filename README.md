@@ -82,7 +82,7 @@ The project needs the machine's EDA tools and nothing from a package registry:
 | `make mxu_tile-place` | tile synthesis, floorplan and placement (databases under `build/mxu_tile/`) |
 | `make tile` | the tile through GDS and its timing views |
 | `make mxu-place` | top synthesis, floorplan and placement with the tile as a macro |
-| `make top` | the top through its clock tree, routing, the ECO on the routed database (`flow/mxu/eco.tcl`), a second ECO round that routes only the nets it touches (`flow/mxu/eco_final.tcl`), a last round in the same way on the second round's extraction (`flow/mxu/eco_last.tcl`) and GDS, on the finished tile's views |
+| `make top` | the top through its clock tree, routing, the ECO on the routed database (`flow/mxu/eco.tcl`: rounds of repair on extracted parasitics, each routing again only the nets it touches) and GDS, on the finished tile's views |
 | `make check-scan-tile`, `check-scan-top`, `check-xreset`, `check-capture-fault`, `check-selftest` | scan shift through every chain, the four-state reset simulation, a stuck clock-gate enable seen in capture, and those checks on bad inputs |
 | `signoff run signoff/mxu_tile.toml` | the tile's whole sign-off run (about 9 minutes on 6 cores) |
 | `signoff run signoff/mxu.toml` | the top's whole sign-off run (27 minutes for top-r7, most of it DRC); it needs the tile's passing run under `build/signoff/mxu_tile` |
