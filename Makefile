@@ -90,3 +90,4 @@ clean-mxu_tile:
 	rm -rf $(call work,mxu_tile)
 include flow/mxu/rules.mk
 include scripts/checks.mk
+include scripts/views/views.mk

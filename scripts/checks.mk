@@ -64,11 +64,11 @@ SIGNOFF_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 .PHONY: signoff
 signoff:
 	@failed=""; \
-	$(MAKE) --no-print-directory tile top || failed="$$failed build"; \
+	$(MAKE) --no-print-directory tile top views || failed="$$failed build"; \
 	signoff run signoff/mxu_tile.toml || failed="$$failed signoff:mxu_tile"; \
 	signoff run signoff/mxu.toml || failed="$$failed signoff:mxu"; \
 	for check in check-scan-tile check-scan-top check-xreset check-capture-fault check-flat check-ir-total \
-	    check-selftest; do \
+	    check-views check-selftest check-views-selftest; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	for level in mxu_tile mxu; do \

@@ -58,3 +58,59 @@ from = ["s_axi_aresetn"]
 to = ["u_control_reset_sync.first_stage", "u_control_reset_sync.second_stage"]
 modes = ["func"]
 reason = "s_axi_aresetn is released through the aclk reset synchronizer"
+
+# review findings planted back
+[[fault]]
+patch = "faults/r1_weight_path_deep.patch"
+fails = "bench:run/test=passes"
+
+[[fault]]
+patch = "faults/r2_load_before_full.patch"
+fails = "bench:run/test=passes"
+
+[[fault]]
+patch = "faults/r3_rvalid_ungated.patch"
+fails = "bench:run/test=reset_ctrl"
+
+[[fault]]
+patch = "faults/r3_act_ready_ungated.patch"
+fails = "bench:run/test=reset_core"
+
+# reset_core misses this one: each of its resets follows an accepted beat, whose move into the assembly clears the
+# count at the reset's first edge
+[[fault]]
+patch = "faults/r4_fill_count_gated.patch"
+fails = "bench:run/test=reset_both"
+
+[[fault]]
+patch = "faults/r5_weight_link_not_reset.patch"
+fails = "bench:run/test=reset_core"
+
+[[fault]]
+patch = "faults/r11_rready_registered.patch"
+fails = "bench:run/test=axi"
+
+[[fault]]
+patch = "faults/r17_tile_gates_on_test_mode.patch"
+fails = "bench:run/test=capture"
+
+[[fault]]
+patch = "faults/r18_ready_set_by_reset.patch"
+fails = "bench:run/test=reset_release"
+
+# the committed hand-off views equal those that make views writes (make views-commit)
+[[rebuilt]]
+committed = "views/mxu.lef"
+built = "build/mxu/views/mxu.lef"
+
+[[rebuilt]]
+committed = "views/mxu_slow.lib"
+built = "build/mxu/views/mxu_slow.lib"
+
+[[rebuilt]]
+committed = "views/mxu_typical.lib"
+built = "build/mxu/views/mxu_typical.lib"
+
+[[rebuilt]]
+committed = "views/mxu_fast.lib"
+built = "build/mxu/views/mxu_fast.lib"

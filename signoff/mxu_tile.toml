@@ -46,3 +46,12 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+# the committed hand-off views equal the tile's own (make views-commit)
+[[rebuilt]]
+committed = "views/mxu_tile.lef"
+built = "build/mxu_tile/mxu_tile.lef"
+
+[[rebuilt]]
+committed = "views/mxu_tile_*.lib"
+built = "build/mxu_tile/mxu_tile_*.lib"
