@@ -261,13 +261,15 @@ module mxu_tb;
     $display("case %s: %0d passes, model: %0d cycles, %0d starved", name, case_passes, case_cycles, case_starved);
   endtask
 
-  // activation link driver; with offer_in_reset the first beat is offered while rst_n is low
+  // activation link driver; with offer_in_reset the first beat is offered while rst_n is low,
+  // and act_pause_at (if not negative) stops the offers once that many beats have been sent
   bit stop_links_at_reset = 1'b0;
   bit offer_in_reset = 1'b0;
   int act_steps = 0;
   int act_sent = 0;
   int act_from = 0;
   int act_idle_pct = 0;
+  int act_pause_at = -1;
   always @(posedge clk) begin
     int sent;
     sent = act_sent;
@@ -285,7 +287,8 @@ module mxu_tb;
         act_data <= beat_of(steps[0], 0);
       end
     end else if (!(act_valid && !act_ready)) begin
-      if (sent < 4 * act_steps && cycle + 1 >= act_from && random_below(100) >= act_idle_pct) begin
+      if (sent < 4 * act_steps && cycle + 1 >= act_from && (act_pause_at < 0 || sent < act_pause_at)
+          && random_below(100) >= act_idle_pct) begin
         act_valid <= 1'b1;
         act_data <= beat_of(steps[(sent / 4) % (STEPS_PER_PASS * case_passes)], sent % 4);
       end else begin
@@ -1154,6 +1157,7 @@ module mxu_tb;
     stream_steps = passes * STEPS_PER_PASS;
     act_steps = stream_steps;
     act_from = 0;
+    act_pause_at = -1;
     wgt_words = passes * WORDS_PER_PASS;
     wgt_paced = 1'b0;
     wgt_next = 0;
@@ -1579,7 +1583,8 @@ module mxu_tb;
     expect_register(REG_STARVED, 0, "after CLEAR with no pass running");
   endtask
 
-  // core reset after each beat position of a step, mid weight stream, and on the result link
+  // core reset after each beat position of a step, also in a pause of the link, mid weight stream, and on the
+  // result link
   task automatic run_reset_core();
     logic [31:0] value;
     load_case("reset");
@@ -1597,6 +1602,20 @@ module mxu_tb;
       core_reset(2, 0.2, 2);
       expect_register(REG_PASSES, 0, "after a core reset");
       wait_results(STEPS_PER_PASS, 4000, $sformatf("pass after a reset after beat %0d", beat));
+    end
+
+    // after beat b of a step, in a pause of the link
+    // No beat moves into the assembly at the reset's first edge here, so a beat count that a reset
+    // clears only along with a moving beat keeps b and shifts the next step by b beats.
+    for (int beat = 1; beat < 4; beat++) begin
+      @(negedge clk);
+      act_pause_at = act_sent - act_sent % 4 + 4 * (6 + beat) + beat;
+      wait (act_sent == act_pause_at);
+      wait_clk(8);
+      if (act_valid)
+        fail($sformatf("activation beat offered in the pause after beat %0d", beat));
+      core_reset(2, 0.3, 2);
+      wait_results(16, 2000, $sformatf("steps after a reset in a pause after beat %0d", beat));
     end
 
     // mid weight stream, then two full passes
