@@ -68,7 +68,7 @@ signoff:
 	signoff run signoff/mxu_tile.toml || failed="$$failed signoff:mxu_tile"; \
 	signoff run signoff/mxu.toml || failed="$$failed signoff:mxu"; \
 	for check in check-scan-tile check-scan-top check-xreset check-capture-fault check-flat check-ir-total \
-	    check-views check-selftest check-views-selftest; do \
+	    check-views check-selftest check-views-selftest check-formal; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	for level in mxu_tile mxu; do \
@@ -81,3 +81,5 @@ signoff:
 	    $(SIGNOFF_LIB)/asap7sc7p5t_*_RVT_SS_nldm_2*.lib* $(SIGNOFF_LIB)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib* \
 	    $(SIGNOFF_LIB)/fakeram_256x128.lib $(BUILD)/mxu_tile/mxu_tile_slow.lib || failed="$$failed reduction"; \
 	if [ -z "$$failed" ]; then echo "$@: PASS"; else echo "$@: FAIL$$failed"; exit 1; fi
+
+include tests/formal/formal.mk

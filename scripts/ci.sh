@@ -75,6 +75,7 @@ step scan-tile make --no-print-directory check-scan-tile
 step xreset make --no-print-directory check-xreset
 step capture-fault make --no-print-directory check-capture-fault
 step checks-bad-inputs make --no-print-directory check-selftest
+step formal make --no-print-directory check-formal
 
 collect tile-function
 collect top-function

@@ -76,11 +76,9 @@ fails = "bench:run/test=reset_ctrl"
 patch = "faults/r3_act_ready_ungated.patch"
 fails = "bench:run/test=reset_core"
 
-# reset_core misses this one: each of its resets follows an accepted beat, whose move into the assembly clears the
-# count at the reset's first edge
 [[fault]]
 patch = "faults/r4_fill_count_gated.patch"
-fails = "bench:run/test=reset_both"
+fails = "bench:run/test=reset_core"
 
 [[fault]]
 patch = "faults/r5_weight_link_not_reset.patch"
