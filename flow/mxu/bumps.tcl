@@ -11,6 +11,7 @@ foreach net {VDD VSS} {
             }
         }
     }
+    set straps($net) [lsort -real $straps($net)]
 }
 
 # Each pad feeds every strap of its net that it covers, at its centre line and 6 um above and below.
