@@ -11,7 +11,8 @@ CHECK_TOP_DB ?= $(call latest_db,mxu)
 XRESET_TILE_NETLIST ?= $(call work,mxu_tile)/synth.v
 XRESET_TOP_NETLIST ?= $(call work,mxu)/synth.v
 
-.PHONY: check-scan-tile check-scan-top check-xreset check-capture-fault check-flat check-ir-total check-selftest
+.PHONY: check-scan-tile check-scan-top check-xreset check-capture-fault check-flat check-ir-total check-selftest \
+    check-clock-gate-slew
 
 check-scan-tile:
 	@test -n "$(CHECK_TILE_DB)" || { echo "$@: FAIL no placed database of mxu_tile (make mxu_tile-place)"; exit 1; }
@@ -46,6 +47,16 @@ check-ir-total:
 	@python3 scripts/ir_total.py --tile $(BUILD)/signoff/mxu_tile/report.json --top $(BUILD)/signoff/mxu/report.json \
 	    --name $@
 
+# clock slew at every clock-gate CLK pin of each level at TT, on its final database and extraction; sign-off holds
+# only the register clock pins to the specification's 60 ps
+check-clock-gate-slew:
+	@failed=0; \
+	python3 scripts/clock_gate_slew.py mxu_tile --odb $(call work,mxu_tile)/final.odb \
+	    --spef $(call results,mxu_tile)/6_final.spef --out $(CHECKS)/clock_gate_slew/mxu_tile --name $@-mxu_tile || failed=1; \
+	python3 scripts/clock_gate_slew.py mxu --odb $(call work,mxu)/final.odb --spef $(call results,mxu)/6_final.spef \
+	    --tile-lib $(call work,mxu_tile)/mxu_tile_typical.lib --out $(CHECKS)/clock_gate_slew/mxu --name $@-mxu || failed=1; \
+	exit $$failed
+
 # each bad input must make its check fail for the expected reason
 check-selftest:
 	@test -n "$(CHECK_TILE_DB)" || { echo "$@: FAIL no placed database of mxu_tile (make mxu_tile-place)"; exit 1; }
@@ -56,6 +67,8 @@ check-selftest:
 	python3 tests/checks/flat_bad_inputs.py $(CHECK_TILE_DB) --top-netlist $(call work,mxu)/synth.v \
 	    --out $(CHECKS)/selftest/flat || failed=1; \
 	tests/checks/ir_bad_report.sh $(CHECKS)/selftest/ir || failed=1; \
+	python3 tests/checks/clock_gate_slew_bad_tree.py $(call work,mxu_tile)/placed.odb \
+	    --out $(CHECKS)/selftest/clock_gate_slew || failed=1; \
 	if [ $$failed -eq 0 ]; then echo "$@: PASS"; else echo "$@: FAIL a bad input was not refused as expected"; exit 1; fi
 
 # The whole sign-off: both levels rebuilt to GDS, the sign-off command on each level, then the project's own checks
@@ -68,7 +81,7 @@ signoff:
 	signoff run signoff/mxu_tile.toml || failed="$$failed signoff:mxu_tile"; \
 	signoff run signoff/mxu.toml || failed="$$failed signoff:mxu"; \
 	for check in check-scan-tile check-scan-top check-xreset check-capture-fault check-flat check-ir-total \
-	    check-views check-selftest check-views-selftest check-formal; do \
+	    check-clock-gate-slew check-views check-selftest check-views-selftest check-formal; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	for level in mxu_tile mxu; do \

@@ -62,12 +62,17 @@ foreach name $::unclocked_banks {
         [expr {double($best_distance) / $micron}]]
 }
 
-# Leaf buffers far from their registers move to them before legalization (flow/mxu/clock_leaves.tcl).
+# Clock pins far from their buffer get a copy of it, and leaf buffers far from their registers move to them, before
+# legalization (flow/mxu/clock_leaves.tcl). The SRAMs are joined before that, so that each stays on a leaf of the
+# tree builder's.
 source flow/mxu/clock_leaves.tcl
+split_clock_leaves $block 40.0
 move_clock_leaves $block 10.0
 
-# after the tree: port budgets move to the mean register arrival, then setup and hold are repaired
+# After the tree, port budgets move to the mean register arrival, then setup and hold are repaired. The nets changed
+# above are estimated again before the SDC picks its reference register from the arrivals.
 set ::clock_tree_built 1
+estimate_parasitics -placement
 source flow/mxu/flow.sdc
 estimate_parasitics -placement
 
@@ -109,9 +114,13 @@ utl::info FLW 945 [format "aclk delayed by %d cells: mean register latency %.1f 
 # 2 ps of margin rather than the tile's 10.
 set ::env(HOLD_SLACK_MARGIN) 2
 repair_timing_helper -setup
-# the delay cells only for hold, where they serve with fewer cells than buffers
+# The delay cells only for hold, where they serve with fewer cells than buffers. Each then moves to its loads, so
+# that a wire across a tile stays on the driver's net (flow/mxu/eco_procs.tcl).
+source flow/mxu/eco_procs.tcl
+set placed_before [placed_masters $block]
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing_helper -hold -max_buffer_percent 40
+move_hold_cells_to_loads $block $placed_before 5.0
 detailed_placement
 check_placement -verbose
 global_connect

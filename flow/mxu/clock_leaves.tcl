@@ -41,3 +41,185 @@ proc move_clock_leaves {block limit_um} {
     utl::info FLW 967 "[llength $moved] clock leaf buffers moved"
     return $moved
 }
+
+# Clock pins of registers and clock gates that stand in a group more than limit_um from the buffer driving them,
+# and from every other such pin on its net, get a copy of that buffer at the group's centre on the same input net.
+# The tree builder gives an isolated group to the nearest cluster, and the delay buffers that balance the clock gates
+# on the tiles' tree serve gates of equal delay wherever they stand. In top-r13 the step registers of slot 5 stood
+# 48 um from the leaf buffer that they shared with slots 6 and 7, and the input gate of slot 7 hung 173 um from its
+# driver with 136 ps of clock slew at TT. A group alone on its buffer, apart from dummy loads, moves the buffer
+# instead. Where the input net drives clock pins of its own, the long wire goes behind one more copy beside the
+# buffer, so that it does not slow those pins. Returns the names of the new buffers.
+proc split_clock_leaves {block limit_um} {
+    set limit [expr {$limit_um * [$block getDbUnitsPerMicron]}]
+    set added {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set buffer [$driver getInst]
+        set inputs {}
+        foreach term [$buffer getITerms] {
+            if {[$term isInputSignal]} { lappend inputs $term }
+        }
+        if {![string match BUF* [[$buffer getMaster] getName]] || [llength $inputs] != 1} continue
+        set input [lindex $inputs 0]
+        set feed [$input getNet]
+        if {$feed eq "NULL"} continue
+
+        # clock pins joined while any two of a group stand within the limit, and the net's other real loads
+        set sinks {}
+        set others 0
+        foreach term [$net getITerms] {
+            if {$term eq $driver} continue
+            if {[clock_pin $term]} {
+                lappend sinks [list $term {*}[instance_centre [$term getInst]]]
+            } elseif {![dummy_load [$term getInst]]} {
+                incr others
+            }
+        }
+        if {![llength $sinks]} continue
+        set groups {}
+        foreach sink $sinks {
+            set joined [list $sink]
+            set apart {}
+            foreach group $groups {
+                if {[group_distance [list $sink] $group] <= $limit} {
+                    lappend joined {*}$group
+                } else {
+                    lappend apart $group
+                }
+            }
+            set groups [linsert $apart 0 $joined]
+        }
+
+        # the largest group first, the nearest of equal ones
+        set origin [list [list $driver {*}[instance_centre $buffer]]]
+        set ranked {}
+        foreach group $groups {
+            lappend ranked [list [llength $group] [group_distance $origin $group] $group]
+        }
+        set ranked [lsort -integer -index 1 $ranked]
+        set ranked [lsort -integer -decreasing -index 0 $ranked]
+        set near 0
+        foreach entry $ranked {
+            if {[lindex $entry 1] <= $limit} { incr near }
+        }
+        set shared 0
+        foreach term [$feed getITerms] {
+            if {[clock_pin $term]} { set shared 1 }
+        }
+
+        set relay ""
+        foreach entry $ranked {
+            lassign $entry count distance group
+            if {$distance <= $limit} continue
+            if {$shared && $relay eq ""} {
+                lassign [instance_centre $buffer] x y
+                set relay [buffer_copy $block $buffer $net $feed $x $y]
+                lappend added [$relay getName]
+                set feed [driven_net $relay]
+            }
+            lassign [group_centre $group] x y
+            set micron [$block getDbUnitsPerMicron]
+            if {$entry eq [lindex $ranked 0] && !$near && !$others} {
+                if {$relay ne ""} { $input disconnect; $input connect $feed }
+                set box [$buffer getBBox]
+                $buffer setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+                $buffer setPlacementStatus PLACED
+                utl::info FLW 958 [format "%s moved %.1f um to its %d clock pins" [$buffer getName] \
+                    [expr {double($distance) / $micron}] $count]
+                continue
+            }
+            set copy [buffer_copy $block $buffer $net $feed $x $y]
+            set copy_net [driven_net $copy]
+            foreach member $group {
+                set term [lindex $member 0]
+                $term disconnect
+                $term connect $copy_net
+            }
+            lappend added [$copy getName]
+            utl::info FLW 953 [format "%s takes %d clock pins of %s, %.1f um from its driver" [$copy getName] \
+                $count [$net getName] [expr {double($distance) / $micron}]]
+        }
+    }
+    utl::info FLW 954 "[llength $added] clock buffers added for far clock pins"
+    return $added
+}
+
+# a copy of a clock buffer with its centre at x y, fed from the net feed, driving a new net named after the buffer's
+proc buffer_copy {block buffer net feed x y} {
+    set index 1
+    while {[$block findInst [split_name [$buffer getName] $index]] ne "NULL" ||
+           [$block findNet [split_name [$net getName] $index]] ne "NULL"} {
+        incr index
+    }
+    set copy [odb::dbInst_create $block [$buffer getMaster] [split_name [$buffer getName] $index]]
+    set copy_net [odb::dbNet_create $block [split_name [$net getName] $index]]
+    $copy_net setSigType CLOCK
+    foreach term [$copy getITerms] {
+        if {[$term isInputSignal]} { $term connect $feed }
+        if {[$term isOutputSignal]} { $term connect $copy_net }
+    }
+    set box [$copy getBBox]
+    $copy setLocation [expr {$x - [$box getDX] / 2}] [expr {$y - [$box getDY] / 2}]
+    $copy setPlacementStatus PLACED
+    return $copy
+}
+
+proc driven_net {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} { return [$term getNet] }
+    }
+    return NULL
+}
+
+proc clock_pin {term} {
+    set master [[$term getInst] getMaster]
+    return [expr {[$master isSequential] && ![$master isBlock] && [[$term getMTerm] getSigType] eq "CLOCK"}]
+}
+
+proc instance_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc group_centre {group} {
+    set sum_x 0
+    set sum_y 0
+    foreach member $group {
+        incr sum_x [lindex $member 1]
+        incr sum_y [lindex $member 2]
+    }
+    return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+
+# the shortest distance between members of two groups of {term x y}
+proc group_distance {one other} {
+    set best ""
+    foreach a $one {
+        foreach b $other {
+            set distance [expr {abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}]
+            if {$best eq "" || $distance < $best} { set best $distance }
+        }
+    }
+    return $best
+}
+
+# a cell whose outputs drive nothing, such as the tree builder's dummy loads
+proc dummy_load {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [llength [[$term getNet] getITerms]] > 1} {
+            return 0
+        }
+    }
+    return [expr {![[$inst getMaster] isBlock]}]
+}
+
+# clkbuf_leaf_106_clk_regs and its net become clkbuf_leaf_106_1_clk_regs and clknet_leaf_106_1_clk_regs
+proc split_name {name index} {
+    if {[regexp {_clk} $name]} {
+        return [regsub {_clk} $name "_${index}_clk"]
+    }
+    return "${name}_$index"
+}

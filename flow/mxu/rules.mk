@@ -44,7 +44,7 @@ mxu-place: mxu-floorplan
 
 mxu-cts: mxu-place
 	@$(call stage,mxu,cts) $(call results,mxu)/4_cts.odb \
-	    $(call work,mxu)/place.stamp $(call config,mxu) $(TOP_SDC) flow/mxu/clock.tcl flow/mxu/clock_leaves.tcl flow/mxu/rc.tcl $(TOP_REPORTS) -- \
+	    $(call work,mxu)/place.stamp $(call config,mxu) $(TOP_SDC) flow/mxu/clock.tcl flow/mxu/clock_leaves.tcl flow/mxu/eco_procs.tcl flow/mxu/rc.tcl $(TOP_REPORTS) -- \
 	    sh -c '$(top_orfs) do-cts && \
 	        $(top_orfs) run RUN_SCRIPT=flow/mxu/report.tcl RUN_LOG_NAME_STEM=4_2_report REPORT_STAGE=cts'
 
