@@ -186,6 +186,11 @@ def judge(session, expected_copies, annotated):
     if "clocks" in session and len(session["references"]) < session["clocks"]:
         faults.append(f"{session['clocks']} clocks but {len(session['references'])} port references: "
                       "the SDC did not measure the propagated clock")
+    inside = [f"{clock} at {pin}" for clock, pin in sorted(session["references"].items())
+              if pin.split("/")[0] in session["copies"]]
+    if inside:
+        faults.append(f"port delays count from a register of a tile copy ({', '.join(inside)}), where sign-off "
+                      "counts them from the top's own registers")
     for kind, number in session["checks"].items():
         if not kind.startswith("unconstrained_endpoint") and number:
             items = [name for what, name in session["check_items"] if what == kind][:3]

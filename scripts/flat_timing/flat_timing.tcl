@@ -131,11 +131,32 @@ proc set_false_path {args} {
     # OpenSTA reads the command text of each calling frame as a list, so the call is built without {*}.
     uplevel 1 [linsert $args 0 sdc_set_false_path]
 }
+# Sign-off times the top with the tile copies and the SRAMs as macros by their Liberty views, so its port budgets
+# count from the mean clock arrival at the top's own flops. The wires into the clock pins of the copies' flops and
+# of the SRAMs are disabled while the constraints are read, so that the mean leaves them out here too.
+set copy_names {}
+foreach copy $copies { dict set copy_names [get_full_name $copy] 1 }
+set macro_clocks {}
+foreach pin [all_registers -clock_pins] {
+    if {![dict exists $copy_names [lindex [split [get_full_name $pin] /] 0]]
+        && ![get_property [[$pin instance] liberty_cell] is_memory]} continue
+    foreach vertex [$pin vertices] {
+        set edges [$vertex in_edge_iterator]
+        while {[$edges has_next]} {
+            set edge [$edges next]
+            if {[$edge role] eq "wire"} { lappend macro_clocks $edge }
+        }
+        $edges finish
+    }
+}
+if {[llength $macro_clocks]} { set_disable_timing $macro_clocks }
 set ::clock_tree_built 1
 set here [pwd]
 cd $::env(FLAT_ROOT)
 read_sdc $::env(FLAT_SDC)
 cd $here
+# The clocks are set propagated again below, which also rebuilds the clock network that the disables had cut.
+if {[llength $macro_clocks]} { unset_disable_timing $macro_clocks }
 foreach clock [all_clocks] {
     if {![$clock is_virtual]} { set_propagated_clock $clock }
 }
@@ -148,7 +169,9 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
 }
 say clocks [llength [all_clocks]]
 # The SDC asked for arrivals, and a net keeps the model reduced then, even after a later set_load. Reading the
-# parasitics again rebuilds every model.
+# parasitics again rebuilds every model. A net that was never timed keeps its detailed network, to which a second
+# read_spef adds the same wires again, and the disabled wires left some nets untimed, so every net is timed first.
+worst_slack -max
 read_parasitics
 
 say section checks

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 # Bad inputs for scripts/flat_timing: a tile netlist without its mxu_tile module, which must stop the link, and
 # the tile's func constraints with a 0.3 ns clock, which must fail on setup with more failing endpoints than the
-# constraints as they are. The tile's netlist and parasitics are written from its database, estimated from the
+# constraints as they are, and a flat session whose clk reference is a register inside a tile copy, which must be
+# judged a fault. The tile's netlist and parasitics are written from its database, estimated from the
 # placement, so that the test runs on a placed tile too.
 # run as: flat_bad_inputs.py TILE_DESIGN [--top-netlist V] [--out DIR]
 import argparse
@@ -61,6 +62,18 @@ def failing_setup(lines):
     return None
 
 
+def reference_case():
+    lines = ["flat: copy g_slot[7].u_tile cells 19961", "flat: copies 1", "flat: clocks 2",
+             "flat: reference aclk u_regs/write_strobe[3]$_DFFE_PP_/CLK",
+             "flat: reference clk g_slot[7].u_tile/wgt_word_q[24]$_DFF_P_/CLK"]
+    session = flat_timing.parse("flat_bad_reference", lines, 0, "-", 0)
+    faults, _ = flat_timing.judge(session, 1, False)
+    found = [fault for fault in faults if fault.startswith("port delays count from a register of a tile copy")]
+    print(f"{NAME}: flat_bad_reference: {found[0] if found else 'no fault on the reference'}")
+    if not found or "u_regs" in found[0]:
+        fail("a port reference inside a tile copy was not refused, or the top's own was")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design", help="placed or later database of mxu_tile")
@@ -72,6 +85,8 @@ def main():
     for path in (args.design, args.top_netlist):
         if not os.path.isfile(path):
             fail(f"{path} does not exist")
+
+    reference_case()
 
     # netlist and parasitics of the tile
     script = os.path.join(out, "export.tcl")
