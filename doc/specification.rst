@@ -451,8 +451,10 @@ Power
 -----
 
 The grid is M1 and M2 rails, M5 straps, and an M8 and M9 mesh with via stacks down to the tiles' M5 pins and the
-SRAM pins. The static IR-drop limit of 3% per rail is shared: 1.0% inside the tile and 2.0% at the top, with 6 mW
-per SRAM. The M8 straps are 0.48 um wide and the M9 straps 1.6 um wide every 8 um. The top is fed from an assumed
+SRAM pins. The M5 straps that fall in a tile's halo stand over no row, so every rail that ends within 1.1 um of one
+is extended to it and joined by a via stack, except where the stack would come within 0.1 um of a macro or within
+0.05 um of the M4 track in front of a macro pin. The static IR-drop limit of 3% per rail is shared: 1.0% inside the tile and 2.0% at the top, with 6 mW
+per SRAM. The M8 straps are 0.48 um wide and the M9 straps 3.0 um wide every 8 um. The top is fed from an assumed
 bump map: 16 um pads at a 40 um pitch in four rows, VDD and VSS alternating along each row and between rows, each
 pad fed at three points on every M9 strap of its net under it. The map is written from the floorplan and given as
 the power sources of the top's sign-off configuration. Two rows instead of four roughly doubled the estimated
@@ -467,7 +469,7 @@ tile pins early by that much, so that the tiles' registers are clocked with the 
 from the finished tile with its clock propagated, so that every port arc counts the tile's tree as well: a partial
 sum leaves 196 ps after the tile's clock pin at FF, of which about 150 ps is the tree. Views with an ideal clock
 leave the tree out and would have the top time each tile port about one insertion delay wrong. The top's registers are
-therefore clocked about 660 ps after the ``clk`` pin at SS. The SRAMs' clock pins are taken off the clock net while
+therefore clocked about 570 ps after the ``clk`` pin at SS (mean 567 ps, at most 642 ps, in run top-r13). The SRAMs' clock pins are taken off the clock net while
 the tree is built and are joined after it to the nearest leaf of the free-running tree, so that each SRAM is clocked
 like the registers that drive and take its pins. The ``aclk`` tree has no tile, so delay cells at its root bring
 its registers to the mean latency of the ``clk`` registers, because the two clocks are related and every crossing
