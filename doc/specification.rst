@@ -223,6 +223,12 @@ of R4, into the head if the queue is empty or if the head leaves in that cycle w
 behind the entries already held. Results leave in step order, one per cycle in which ``res_valid`` and
 ``res_ready`` are both high. ``res_ready`` acts on the head in the cycle it arrives.
 
+The 11 entries behind the head form a ring of registers, each written under its own clock gate. The head's next
+value is chosen by a one-hot read pointer over the ring, with a twelfth bit that selects the new result while no
+entry waits. The pointer is held in 16 equal copies, one for each 24-bit sum. Each copy drives only its own sum's
+24 bits of the head's input multiplexer and decodes its own enable from ``res_ready``, so that no shared net reaches
+the flops of all copies. Synthesis must keep the copies apart.
+
 Result slots
 ------------
 
@@ -495,9 +501,26 @@ SLVT                 at most 25% of cells at each level
 RTL freeze
 ----------
 
-The RTL is frozen at commit b305103, the last change to ``rtl/``. The routed top of run top-r4 and its sign-off run
-called for no RTL change: every miss there came from the flow (see that run's record). Function sign-off on the
-frozen RTL reaches 100% of lines and branches in the tile and 99.5% of lines and 99.3% of branches in the top (the
-function checks of ``signoff run`` at both levels on this RTL, and the top's whole run of top-r4), and coverage
-runs in CI from here on. A later change to ``rtl/`` needs a reason from a report, a review item or a
-failing test, named in its commit.
+The RTL was frozen at commit b305103. The routed top of run top-r4 and its sign-off run called for no RTL change:
+every miss there came from the flow (see that run's record). Function sign-off on the frozen RTL reached 100% of
+lines and branches in the tile and 99.5% of lines and 99.3% of branches in the top (the function checks of
+``signoff run`` at both levels on that RTL, and the top's whole run of top-r4), and coverage runs in CI from then
+on. A later change to ``rtl/`` needs a reason from a report, a review item or a failing test, named in its commit.
+
+One change to the result queue (``mxu_result``) followed, because of the setup misses of the routed top in run
+top-r12 (run record top-r12, Setup). All nine of them (-28.5 ps at worst, ``func`` at SS) ran from the queue's
+binary read pointer through its fan-out tree to the result port register. That pointer selected one of the 11
+waiting entries for all 384 bits of the head, and whether any entry waited, decoded from the queue's count, then
+chose between that entry and the new result. Each pointer bit and that decode therefore drove every bit of the
+head's input through long buffer trees. Run top-r13 met setup on the same RTL by sizing alone (+2.06 ps). The
+pointer is now one-hot, with the choice of the new result as a registered twelfth bit, and is held in 16 copies,
+one for each 24-bit sum (see Result queue). Each copy drives only the AND-OR multiplexer of its own sum, which takes
+the fan-out tree off the path. The queue's behaviour at its ports is unchanged, and the testbench checks every
+result's cycle against the model under back-pressure.
+
+The function checks of the top's sign-off on the changed RTL and the current testbench (lock, design, bench,
+coverage and mutants) passed again: all 12 bench runs pass, coverage is 100% of lines and branches, and the
+benches catch 30 of 30 mutants over all modules and 19 of 20 in control logic. The surviving mutant is in the upper
+half of the RESULTS counter (``mxu_counter``), which no simulation reaches, and the counter's unit proof
+(``make check-formal``) refutes it. The tile's RTL and ``mxu_pkg`` did not change. The top's setup WNS after
+placement is +46.0 ps at SS in run top-r14, against +3.7 ps in run top-r13 on the old RTL.
