@@ -77,8 +77,8 @@ module mxu_result
     logic [SUM_BITS-1:0] word;
 
     // One-hot read pointer, its top bit selecting sum_data while no entry waits. Each sum keeps its own copy, with
-    // its own enable, so that a copy drives only its sum's 24 bits of the head mux and the late res_ready reaches
-    // only 16 gates. The keep attribute stops synthesis from merging the copies.
+    // its own enable, so that a copy drives only its sum's 24 bits of the head mux and no shared net reaches all
+    // the copies' flops. The keep attribute stops synthesis from merging the copies.
     assign move = res_valid & (res_ready ? !source[WAITING] : sum_valid & source[WAITING]);
 
     (* keep *) always_ff @(posedge clk) begin
