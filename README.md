@@ -16,35 +16,44 @@ the ports and registers in [the interface specification](doc/interface.rst), and
 
 ## Status
 
-Both levels pass their whole sign-off runs. `mxu_tile`: SIGNOFF PASS, run tile-r4, with its north weight pins
-288 nm deep. `mxu`, with the tile master placed eight times: SIGNOFF PASS in run top-r13 (runs/top-r13.rst) of commit
-c379fcc, 29 checks passing, with setup +2.06 ps and hold +3.02 ps over both modes and all corners and a static drop of
-VSS 1.93% and VDD 1.75% against 2%; its figures are recorded in runs/signoff.csv. That database comes from three ECO
-rounds on the routed top:
-- the ECO (`flow/mxu/eco.tcl`);
-- a second round (`flow/mxu/eco_final.tcl`). It keeps the clock cells in place, joins the rails beside far clock
-  cells to the tiles' halo straps with via stacks, and moves its hold delay cells to their loads. Its run top-r12
-  (runs/top-r12.rst) left setup -28.5 ps, slew at 4 pins, and shorts at seven stacks over two SRAMs' edges;
-- a last round on that result and its own extraction (`flow/mxu/eco_last.tcl`), which mended those.
+Both levels have passed their whole sign-off runs, on the flow and RTL of their own commits. `mxu_tile`: SIGNOFF
+PASS, run tile-r4. `mxu`: SIGNOFF PASS in run top-r13 (runs/top-r13.rst) of commit c379fcc, 29 checks passing,
+with setup +2.06 ps and hold +3.02 ps over both modes and all corners and a static drop of VSS 1.93% and VDD 1.75%
+against 2%; its figures are recorded in runs/signoff.csv. That database came from three ECO rounds on the routed
+top, one of them with a database copied by hand.
 
-Still open, in [signoff/pending](signoff/pending):
-- Flat timing across the hierarchy (`make check-flat`) fails on one hold endpoint at FF. `act_data[169]` to
-  `g_slot[5].u_fill_slice/input_word[9]` reads -1.22 ps there; sign-off passes it. Flat setup is +2.06 ps, as in
-  sign-off. The tiles' internal hold at FF is 6.74 to 8.40 ps flat against 8.40 ps alone.
+Since top-r13 the top's flow and RTL have changed, and the current commit has not yet been built to GDS and signed
+off:
+- The three ECO rounds are one scripted stage (`flow/mxu/eco.tcl`): rounds of repair on extracted parasitics, each
+  routing again only the nets it touches, with the shared procedures in `flow/mxu/eco_procs.tcl`.
+- The via stacks from the rails to the tiles' halo straps are built with the grid, clear of every macro and macro
+  pin track by rule (`flow/mxu/supply.tcl`).
+- Every routing session sees the tile's routing abstract (no M5 obstruction on the master) and logs it.
+- The clock stage gives far clock pins a copy of their buffer and moves hold delay cells to their loads.
+- The result queue's read pointer is one-hot and held in 16 copies (specification, RTL freeze).
+Run top-r14 (runs/top-r14.rst) takes this path from synthesis; at the time of writing it has been routed and its
+ECO stage is running. A rebuild of both levels from an empty `build/` (`make signoff`) has not been run.
 
-The combined static drop of both levels (`make check-ir-total`) passes on top-r13: VDD 2.63% and VSS 2.44% against 3%.
+Open, in [signoff/pending](signoff/pending):
+- The clock slew at the clock-gate CLK pins (`make check-clock-gate-slew`), which sign-off's clock check does not
+  judge: on top-r13, 5 of 78 pins are over 60 ps at TT, worst 185.6 ps. The clock stage's fix is in top-r14.
+
+Flat timing across the hierarchy (`make check-flat`) passes on top-r13 now that it takes the port reference as
+sign-off does: setup +2.06 ps at SS and hold +1.76 ps at FF. The combined static drop of both levels
+(`make check-ir-total`) passes on top-r13: VDD 2.63% and VSS 2.44% against 3%.
 
 Only the SRAM's typical timing view exists, so paths through the SRAMs are estimates (see below).
 
-The RTL is frozen at commit b305103 (specification, RTL freeze): the top's runs called for no RTL change, and
-coverage is 100% of lines and branches in the tile and 99.5% and 99.3% in the top.
+The RTL was frozen at commit b305103 and changed once after, in the result queue (specification, RTL freeze).
+Coverage is 100% of lines and branches in both levels; the top's one surviving mutant, in the RESULTS counter's
+upper half, is refuted by the counter's unit proof (`make check-formal`).
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | tile +65.1 ps signed off; top +2.06 ps signed off (flat timing +2.06 ps) | tile-r4, top-r13 |
-| hold at FF, 10 ps uncertainty | hold slack >= 0 | tile +8.4 ps signed off; top +3.02 ps signed off (flat timing: -1.22 ps at one endpoint at FF) | tile-r4, top-r13 |
+| hold at FF, 10 ps uncertainty | hold slack >= 0 | tile +8.4 ps signed off; top +3.02 ps signed off (flat timing +1.76 ps) | tile-r4, top-r13 |
 | `aclk` 500 MHz, synchronous | setup slack >= 0 | top: worst `aclk` endpoint +100 ps with the flow's extracted parasitics | top-r4 |
 | modes `func` and `shift` (100 MHz) | both timed | both pass sign-off at both levels | tile-r4, top-r13 |
 | link, result and AXI port budgets | 400, 450 and 1000 ps | held by the constraints; top early sign-off passes | CI |
@@ -71,22 +80,25 @@ The project needs the machine's EDA tools and nothing from a package registry:
 | Yosys with `read_slang` | synthesis |
 | OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, asap7 platform) | floorplan, placement, clock tree, routing, views |
 | Verilator 5 | the testbench, through `signoff` |
-| Icarus Verilog 13 | the four-state reset simulation |
+| Icarus Verilog 13 | the four-state reset simulation, scan shift |
+| SymbiYosys with Yices | the counter's unit proof |
 | KLayout, Python 3 | GDS, layout pictures, the project's own checks |
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `scripts/ci.sh` | the test command, which `.ci/run` calls: the landing checks: function sign-off of both levels with coverage and mutants, the tile through placement, early sign-off of both levels, the floorplan and scan check, the SLVT share, the reduction depth, scan shift, the four-state reset simulation, the stuck clock-gate enable in capture, and each own check on its bad input |
+| `scripts/ci.sh` | the test command, which `.ci/run` calls: the landing checks: function sign-off of both levels with coverage and mutants, the tile through placement, early sign-off of both levels, the floorplan and scan check, the SLVT share, the reduction depth, scan shift, the four-state reset simulation, the stuck clock-gate enable in capture, the counter's proof, and each own check on its bad input |
 | `make mxu_tile-place` | tile synthesis, floorplan and placement (databases under `build/mxu_tile/`) |
 | `make tile` | the tile through GDS and its timing views |
 | `make mxu-place` | top synthesis, floorplan and placement with the tile as a macro |
 | `make top` | the top through its clock tree, routing, the ECO on the routed database (`flow/mxu/eco.tcl`: rounds of repair on extracted parasitics, each routing again only the nets it touches) and GDS, on the finished tile's views |
 | `make check-scan-tile`, `check-scan-top`, `check-xreset`, `check-capture-fault`, `check-selftest` | scan shift through every chain, the four-state reset simulation, a stuck clock-gate enable seen in capture, and those checks on bad inputs |
+| `make check-flat`, `check-ir-total`, `check-clock-gate-slew`, `check-formal` | flat timing of both levels, their combined static drop, the clock slew at every clock-gate CLK pin at TT, and the RESULTS counter's unit proof |
+| `make views`, `views-commit`, `check-views`, `check-views-selftest` | the top's hand-off views from its final database (under `build/mxu/views/`), the small ones copied into `views/`, and the top's Liberty held to its sign-off at the ports (and refused when written wrongly) |
 | `signoff run signoff/mxu_tile.toml` | the tile's whole sign-off run (about 9 minutes on 6 cores) |
 | `signoff run signoff/mxu.toml` | the top's whole sign-off run (27 minutes for top-r7, most of it DRC); it needs the tile's passing run under `build/signoff/mxu_tile` |
-| `make signoff` | both levels rebuilt to GDS, the sign-off command on each, and every check of the project's own on the finished layouts; it takes hours |
+| `make signoff` | both levels rebuilt to GDS with the top's views, the sign-off command on each, and every check of the project's own on the finished layouts; it takes hours. The committed views must first be renewed from the same build (`make views-commit`), or sign-off's `rebuilt` check fails |
 | `scripts/layout_picture.py` | the layout pictures of the run records, from a GDS (run with `$PYTHON_EXE`) |
 
 `build/` holds every result and is never committed; each stage is redone when the content of its inputs changes.
