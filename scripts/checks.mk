@@ -81,7 +81,7 @@ signoff:
 	signoff run signoff/mxu_tile.toml || failed="$$failed signoff:mxu_tile"; \
 	signoff run signoff/mxu.toml || failed="$$failed signoff:mxu"; \
 	for check in check-scan-tile check-scan-top check-xreset check-capture-fault check-flat check-ir-total \
-	    check-clock-gate-slew check-views check-selftest check-views-selftest check-formal; do \
+	    check-clock-gate-slew check-views check-selftest check-views-selftest check-views-sdc-selftest check-formal; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	for level in mxu_tile mxu; do \

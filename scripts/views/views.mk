@@ -11,7 +11,12 @@ VIEWS_LARGE := mxu.v mxu_supply.v mxu_slow.spef mxu_typical.spef mxu_fast.spef m
 views_orfs = $(call orfs,mxu) MXU_TILE_LEF=$(call work,mxu)/mxu_tile.lef MXU_TILE_GDS=$(call work,mxu_tile)/final.gds \
     VIEWS_DB=$(call work,mxu)/final.odb VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK)
 
-.PHONY: views views-commit check-views check-views-selftest
+# a session on the signed-off top at SS and FF together, on the parasitics of the slow and the fast view, that writes
+# one mode's constraints with their reference registers resolved and times them against the source file
+views_constraints = $(views_orfs) NUM_CORES=1 MXU_TILE_LIB=$(call work,mxu_tile)/mxu_tile_slow.lib \
+    MXU_TILE_FAST_LIB=$(call work,mxu_tile)/mxu_tile_fast.lib run RUN_SCRIPT=flow/mxu/views.tcl VIEW=constraints
+
+.PHONY: views views-commit check-views check-views-selftest check-views-sdc-selftest
 
 # one session a corner, so that each view keeps its own corner's delays
 views:
@@ -21,8 +26,8 @@ views:
 	    { echo "views: FAIL $(call work,mxu_tile)/$$view is missing (make tile)"; exit 1; }; done
 	@$(call stage,mxu,views) $(VIEWS)/MANIFEST \
 	    $(call work,mxu)/final.odb $(call work,mxu)/final.gds $(addprefix $(call work,mxu_tile)/,$(VIEWS_TILE)) \
-	    $(call config,mxu) sdc/mxu.func.sdc sdc/mxu.shift.sdc flow/mxu/views.tcl scripts/views/abstract.py \
-	    scripts/views/manifest.py -- \
+	    $(call config,mxu) sdc/mxu.func.sdc sdc/mxu.shift.sdc /opt/signoff/sdc.tcl flow/mxu/views.tcl \
+	    scripts/views/abstract.py scripts/views/manifest.py -- \
 	    sh -c 'rm -rf $(VIEWS) $(VIEWS_WORK) && mkdir -p $(VIEWS) $(VIEWS_WORK) && \
 	        for view in slow:WC typical:TC fast:BC; do \
 	            $(views_orfs) MXU_TILE_LIB=$(call work,mxu_tile)/mxu_tile_$${view%:*}.lib run \
@@ -30,7 +35,17 @@ views:
 	                CORNER=$${view#*:} || exit 1; \
 	        done && \
 	        python3 scripts/views/abstract.py $(VIEWS_WORK)/abstract.lef $(VIEWS_WORK)/straps.tsv $(VIEWS)/mxu.lef && \
-	        cp sdc/mxu.func.sdc sdc/mxu.shift.sdc $(VIEWS)/ && \
+	        pids="" && \
+	        for mode in func shift; do \
+	            $(views_constraints) RUN_LOG_NAME_STEM=views_$$mode VIEWS_MODE=$$mode \
+	                VIEWS_SDC=$(VIEWS)/mxu.$$mode.sdc VIEWS_COMPARE=$(VIEWS_WORK)/mxu.$$mode.tsv \
+	                > $(VIEWS_WORK)/constraints_$$mode.log 2>&1 & pids="$$pids $$!"; \
+	        done && \
+	        failed=0 && for pid in $$pids; do wait $$pid || failed=1; done && \
+	        grep -h "views: " $(VIEWS_WORK)/constraints_func.log $(VIEWS_WORK)/constraints_shift.log; \
+	        if [ $$failed -ne 0 ]; then \
+	            echo "views: FAIL the hand-off constraints, see $(VIEWS_WORK)/constraints_*.log"; exit 1; \
+	        fi && \
 	        cp $(call work,mxu)/final.gds $(VIEWS)/mxu.gds && \
 	        python3 scripts/views/manifest.py --build $(BUILD) --source $(call work,mxu)/final.odb \
 	            --output $(VIEWS)/MANIFEST $(addprefix $(VIEWS)/,$(VIEWS_LARGE))'
@@ -92,6 +107,29 @@ check-views-selftest:
 	    status=$$?; tail -1 $(VIEWS_CHECKS)/bad/$$fault.txt; \
 	    if [ $$status -ne 1 ] || ! tail -1 $(VIEWS_CHECKS)/bad/$$fault.txt | grep -q 'port arcs outside the tolerance'; then \
 	        echo "$@: the $$fault view was not refused for its arcs"; failed=1; \
+	    fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "$@: PASS"; else echo "$@: FAIL"; exit 1; fi
+
+# A hand-off file without its reference pins, and one without the SRAM's derates, must each fail the comparison with
+# the source constraints on their slacks. Both sessions run side by side, one thread each.
+check-views-sdc-selftest:
+	@test -f $(VIEWS)/MANIFEST || { echo "$@: FAIL no views in $(VIEWS) (make views)"; exit 1; }
+	@rm -rf $(VIEWS_CHECKS)/sdc && mkdir -p $(VIEWS_CHECKS)/sdc
+	@pids=""; \
+	for fault in reference derate; do \
+	    $(views_constraints) RUN_LOG_NAME_STEM=views_fault_$$fault VIEWS_MODE=func VIEWS_FAULT=$$fault \
+	        VIEWS_WORK=$(VIEWS_CHECKS)/sdc VIEWS_SDC=$(VIEWS_CHECKS)/sdc/mxu_$$fault.func.sdc \
+	        VIEWS_COMPARE=$(VIEWS_CHECKS)/sdc/mxu_$$fault.tsv > $(VIEWS_CHECKS)/sdc/$$fault.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid; done; \
+	failed=0; \
+	for fault in reference derate; do \
+	    if grep -q "views: FAIL .* slacks of the hand-off constraints" $(VIEWS_CHECKS)/sdc/$$fault.log; then \
+	        grep -o "views: FAIL .* by more than 0.01 ps" $(VIEWS_CHECKS)/sdc/$$fault.log | head -1; \
+	    else \
+	        echo "$@: the file without its $$fault was not refused for its slacks"; failed=1; \
 	    fi; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "$@: PASS"; else echo "$@: FAIL"; exit 1; fi

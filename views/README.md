@@ -21,12 +21,11 @@ The large views stay in `build/mxu/views/` and are not committed.
 |---|---|
 | `mxu.v`, `mxu_supply.v` | final netlist, without and with supply pins (9.2 and 10.8 MB) |
 | `mxu_slow.spef`, `mxu_typical.spef`, `mxu_fast.spef` | parasitics for each corner (95 MB each) |
-| `mxu.func.sdc`, `mxu.shift.sdc` | the constraints of both modes, as sign-off reads them |
+| `mxu.func.sdc`, `mxu.shift.sdc` | the constraints of both modes, with the port budgets' reference registers named |
 | `mxu.gds` | the final layout with the tiles merged (123 MB) |
 
 The parasitics are extracted as in the final report, with the kit's extraction rules. Those rules hold one corner,
-so the three files differ only in their date line. The constraints source `/opt/signoff/sdc.tcl` for the port
-budgets' reference registers.
+so the three files differ only in their date line.
 
 ## Abstract
 
@@ -63,6 +62,50 @@ The models have no arcs at `test_mode` (held by case analysis), at the unused ad
 `s_axi_araddr[1:0]`, and at `scan_in[15:0]`, whose functional paths into the tiles are false. `scan_out` keeps its
 clock-to-output arcs. `rst_n` and `s_axi_aresetn` have only a setup arc, which is their recovery check. The supply pins appear as plain input
 pins, as in the tile's models.
+
+## Constraints
+
+The source constraints (`sdc/mxu.func.sdc`, `sdc/mxu.shift.sdc`) set every port delay against the register nearest
+the mean clock arrival of its clock, which a helper of the sign-off tool looks up on the layout. The parent has no
+such helper, so `make views` writes each mode's constraints resolved. A session for each mode reads the source file
+on the final database at SS and FF together, with the tiles by their views of each corner, the parasitics of the slow
+and the fast view and the clocks propagated, and `write_sdc` writes what it read. The hand-off file names the
+register's clock pin as the `-reference_pin` of every port delay. It keeps the clocks, their uncertainty and
+propagation, the case analysis, the derates, the port drivers and loads and the exceptions, and each case analysis
+and exception carries the comment that gives its reason in the source file. Times are in ps and capacitances in fF.
+
+With both corners loaded, the helper takes the register that lies nearest the mean at both. The registers are those
+of one layout and change with every layout, so the files of run top-r13 name the following:
+
+| mode | `clk` | `aclk` |
+|---|---|---|
+| func | `u_result/g_entry[3].word[111]$_DFF_P_/CLK` | `u_regs/write_data[0]$_DFFE_PP_/CLK` |
+| shift | `u_reduce/sum_data[360]$_DFF_P_/CLK` | `u_regs/write_data[0]$_DFFE_PP_/CLK` |
+
+The same session then reads the hand-off file as a second mode, with the helper's commands removed, and compares the
+two modes at SS and FF. It compares the worst setup and hold slack, and the worst setup and hold slack at every input
+port and at every endpoint, the outputs included. `make views` fails if any of them differs by more than 0.01 ps or
+is timed in one mode only. The table of the ports and of any difference is `build/mxu/views_work/mxu.MODE.tsv`. On
+top-r13 every slack was equal in both modes:
+
+| mode | port slacks | endpoint slacks | setup at SS | hold at FF |
+|---|---|---|---|---|
+| func | 3,500 | 110,460 | +2.063 ps | +3.018 ps |
+| shift | 544 | 20,384 | +1385.247 ps | +0.904 ps |
+
+`make check-views-sdc-selftest` writes two faulty functional files, one without its reference pins and one without
+the SRAM's derates. Each must fail the comparison on its slacks, and on top-r13 they failed on 5,396 and 4,608 of
+113,964 slacks.
+
+The hand-off files differ from sign-off in two ways. Sign-off times one corner in a session and takes the nearest
+register at each corner (`clk`: `u_result/g_entry[7].word[176]` at SS, `u_reduce/column_carry[73]` at FF in
+top-r13). Against its output slacks, those of the functional file differ by a constant for each clock, corner and
+check, at most 0.63 ps at SS and 2.03 ps at FF for `clk` and 0.12 ps for `aclk`. The input slacks were not compared
+with sign-off, which records them by endpoint only. In shift, the flow's timer gives no clock to a register behind a
+clock gate whose test enable is held high, although sign-off times those registers. The shift file's `clk` register
+is therefore the one nearest the mean of the 2,118 ungated registers, 14.5 ps before sign-off's mean at SS and 6.7
+ps before it at FF, and the shift comparison covers only the paths that this timer times. Its worst hold, +0.904 ps
+at `rst_n` at FF, is 2.1 ps below sign-off's worst.
 
 ## Port check
 
