@@ -26,4 +26,5 @@ top-r9 second ECO round         sign-off FAIL     −110.7    −752.8    −105
 top-r10 legal clock-cell moves  sign-off FAIL     −141.1    −1,482.8  −115.7    —          0     9,037       `top-r10 <top-r10.rst>`_
 top-r12 halo stacks, hold cells sign-off FAIL     −28.5     −161.1    +29.3     —          0     9,037       `top-r12 <top-r12.rst>`_
 top-r13 last ECO round          sign-off PASS     +2.1      0         +29.5     —          0     9,053       `top-r13 <top-r13.rst>`_
+top-r14 new path, routed        detailed route    −76.1     −1,004.5  −17.7     0          0     —           `top-r14 <top-r14.rst>`_
 =============================== ================= ========= ========= ========= ========== ===== =========== ==========================
