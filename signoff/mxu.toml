@@ -88,11 +88,9 @@ fails = "bench:run/test=reset_core"
 patch = "faults/r11_rready_registered.patch"
 fails = "bench:run/test=axi"
 
-# traffic and pressure, the runs that the review names, miss this one; zeros holds res_ready low and then releases
-# it, and sees res_valid withdrawn
 [[fault]]
 patch = "faults/r11_res_ready_registered.patch"
-fails = "bench:run/test=zeros"
+fails = "bench:run/test=pressure"
 
 [[fault]]
 patch = "faults/r17_tile_gates_on_test_mode.patch"
