@@ -78,7 +78,10 @@ Scan shift through every chain
 ``make check-scan-tile`` and ``make check-scan-top`` write a netlist from the placed or final database of each
 level, trace every chain from its ``scan_in`` to its ``scan_out`` through the netlist (and, for the top, through
 the tile's own chains), and simulate shift in Icarus with the kit's cell models, ``test_mode``, ``scan_en`` and both
-resets high and one clock on both pins. A random sequence on each chain must come out of it after exactly its traced
+resets high and one clock on both pins. Every flop's outputs are delayed 5 ps in the simulation, through wrappers
+that the check writes around the kit's models, so that the clock tree's buffers, which take no time but a delta
+cycle each, cannot let a bit pass two flops in one edge. The clock tree and the clock gates stay without delay, and
+shift-mode hold is left to sign-off's timing. A random sequence on each chain must come out of it after exactly its traced
 length, with its parity. On the final databases of top-r13 and tile-r4 both passed: the tile's two chains of 1,684
 stages in 1,812 cycles, and the top's 24 chains of 125 to 1,708 stages in 1,836 cycles.
 

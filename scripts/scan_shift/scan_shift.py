@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # run as: scan_shift.py LEVEL DESIGN [--tile TILE_DESIGN] [--out DIR] [--name NAME]
 import argparse
+import collections
 import json
 import os
 import random
@@ -21,6 +22,8 @@ PORTS = {"mxu_tile": 2, "mxu": 24}
 CLOCKS = ("clk", "s_axi_aclk")
 HIGH = ("scan_en", "test_mode", "rst_n", "s_axi_aresetn")
 MARGIN = 128
+FLOP = re.compile(r"^(DFF|SDF)\w*_ASAP7_75t_R$")
+FLOP_DELAY = 5
 
 
 def fail(message):
@@ -43,7 +46,8 @@ def run(command, log, timeout):
 
 
 def write_netlist(design, out, stem):
-    """A netlist of the design, written from its database if it is one, with every cell on the kit's RVT model."""
+    """A netlist of the design, written from its database if it is one, with every cell on the kit's RVT model and
+    every flop on its delayed wrapper, the modules parsed from it and the flop cells that it uses."""
     if not os.path.isfile(design):
         fail(f"{design} does not exist")
     source = design
@@ -58,10 +62,45 @@ def write_netlist(design, out, stem):
 
     # The kit models only the RVT flavour, and the other flavours have the same function.
     text = re.sub(r"^(\s*\w+)_ASAP7_75t_(?:L|SL|R)\b", r"\1_ASAP7_75t_R", text, flags=re.M)
+    modules = netlist.parse(text)
+
+    # every flop on its delayed wrapper
+    flops = collections.Counter(inst.cell for module in modules.values() for inst in module.instances
+                                if FLOP.match(inst.cell))
+    renamed = collections.Counter()
+
+    def delayed(match):
+        renamed[match.group(2)] += 1
+        return f"{match.group(1)}{match.group(2)}_delayed{match.group(3)}"
+
+    text = re.sub(r"^(\s*)(\w+)(\s)", lambda match: delayed(match) if FLOP.match(match.group(2)) else match.group(0),
+                  text, flags=re.M)
+    if renamed != flops:
+        fail(f"{source}: {sum(renamed.values())} flop cells renamed, but the netlist has {sum(flops.values())}")
     simulated = os.path.join(out, f"{stem}.v")
     with open(simulated, "w") as handle:
         handle.write(text)
-    return simulated, netlist.parse(text)
+    return simulated, modules, set(flops)
+
+
+def write_flop_delays(cells, pins, path):
+    """A wrapper of each flop cell that drives its outputs FLOP_DELAY ps after the kit's model does.
+
+    In zero delay every clock tree buffer adds a delta cycle, so without the delay a flop a few buffers further
+    down the tree captures the new value of the flop before it in the chain. Clock gates keep the kit's model.
+    """
+    with open(path, "w") as handle:
+        handle.write("`timescale 1ps/1ps\n")
+        for cell in sorted(cells):
+            inputs, outputs = (sorted(group) for group in pins[cell])
+            ports = ", ".join(inputs + outputs)
+            handle.write(f"\nmodule {cell}_delayed ({ports});\n  input {', '.join(inputs)};\n")
+            handle.write(f"  output {', '.join(outputs)};\n  wire {', '.join(f'{pin}_model' for pin in outputs)};\n\n")
+            connections = ", ".join([f".{pin}({pin})" for pin in inputs] + [f".{pin}({pin}_model)" for pin in outputs])
+            handle.write(f"  {cell} u_model ({connections});\n")
+            for pin in outputs:
+                handle.write(f"  assign #{FLOP_DELAY} {pin} = {pin}_model;\n")
+            handle.write("endmodule\n")
 
 
 def chains_of(modules, level, pins, blocks, block_chains=None):
@@ -126,10 +165,12 @@ def main():
 
     # netlists and chains
     sources = []
+    flop_cells = set()
     blocks = {}
     block_chains = {}
     if args.level == "mxu":
-        tile_netlist, tile_modules = write_netlist(args.tile, out, "mxu_tile")
+        tile_netlist, tile_modules, tile_flops = write_netlist(args.tile, out, "mxu_tile")
+        flop_cells |= tile_flops
         tile_chains = chains_of(tile_modules, "mxu_tile", pins, {})
         for index, chain in enumerate(tile_chains):
             print(f"{NAME}: mxu_tile chain {index}: {chain['length']} scan stages, {chain['inverters']} inverters")
@@ -138,7 +179,8 @@ def main():
         block_chains["mxu_tile"] = tile_chains
         pins["mxu_tile"] = ({port for port, way in blocks["mxu_tile"].directions.items() if way == "input"},
                             {port for port, way in blocks["mxu_tile"].directions.items() if way == "output"})
-    level_netlist, modules = write_netlist(args.design, out, args.level)
+    level_netlist, modules, level_flops = write_netlist(args.design, out, args.level)
+    flop_cells |= level_flops
     chains = chains_of(modules, args.level, pins, blocks, block_chains)
     sources.insert(0, level_netlist)
     with open(os.path.join(out, "chains.json"), "w") as handle:
@@ -158,6 +200,8 @@ def main():
     # simulation
     wrapper = os.path.join(out, "scan_dut.sv")
     write_wrapper(modules[args.level], wrapper)
+    flop_delays = os.path.join(out, "flop_delays.v")
+    write_flop_delays(flop_cells, pins, flop_delays)
     executable = os.path.join(out, "scan_bench.vvp")
     samples_path = os.path.join(out, "samples.txt")
     if os.path.exists(samples_path):
@@ -165,7 +209,7 @@ def main():
     compile_time = run(["iverilog", "-g2012", "-o", executable, "-s", "scan_bench",
                         f"-Pscan_bench.CHAINS={count}", f"-Pscan_bench.CYCLES={cycles}",
                         f"-Pscan_bench.STIMULUS=\"{out}/stimulus.txt\"", f"-Pscan_bench.SAMPLES=\"{samples_path}\"",
-                        BENCH, wrapper, *sources, SRAM_MODEL, *models],
+                        BENCH, wrapper, *sources, SRAM_MODEL, *models, flop_delays],
                        os.path.join(out, "compile.log"), 1200)
     simulation_time = run(["vvp", "-n", executable], os.path.join(out, "simulation.log"), args.timeout)
     os.remove(executable)

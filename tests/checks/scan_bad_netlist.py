@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-# Bad inputs for scripts/scan_shift: the tile netlist with one SI reconnected, and with one SE tied low. Each copy
-# must make the check fail for its own reason.
+# Bad inputs for scripts/scan_shift: the tile netlist with one SI reconnected, with one SE tied low, and with one
+# flop clocked on the falling edge. Each copy must make the check fail for its own reason.
 # run as: scan_bad_netlist.py TILE_DESIGN [--out DIR]
 import argparse
 import os
@@ -77,7 +77,8 @@ def main():
     by_name = {inst.name: inst for inst in module.instances}
     pins = netlist.model_pins(netlist.kit_models())
     connectivity = netlist.Connectivity(module, netlist.interface(pins))
-    chain = netlist.trace_chains(module, connectivity, 2)[0]["flops"]
+    traced = netlist.trace_chains(module, connectivity, 2)[0]
+    chain = traced["flops"]
     middle = len(chain) // 2
     victim = by_name[chain[middle]]
     earlier = by_name[chain[middle - 2]]
@@ -97,8 +98,22 @@ def main():
     with open(path_se, "w") as handle:
         handle.write(bad_se)
 
+    # Clock of the victim inverted, so it takes its predecessor's bit half a cycle later and the chain is one stage
+    # short. This is what a delta-cycle race looks like, and the flop output delay of the check must not hide it.
+    bad_clock, old = pin_connection(text, victim.name, "CLK", "scan_bad_clock")
+    header = bad_clock.index(";", bad_clock.index("module mxu_tile")) + 1
+    bad_clock = bad_clock[:header] + "\n wire scan_bad_clock;" + bad_clock[header:]
+    end = bad_clock.index("endmodule", header)
+    bad_clock = (bad_clock[:end] + f" INVx1_ASAP7_75t_R scan_bad_clock_inverter (.A({old}), .Y(scan_bad_clock));\n"
+                 + bad_clock[end:])
+    print(f"{NAME}: CLK of {victim.name} moved from {old} to an inverter of it")
+    path_clock = os.path.join(out, "mxu_tile_bad_clock.v")
+    with open(path_clock, "w") as handle:
+        handle.write(bad_clock)
+
     expect_failure("scan_bad_si", path_si, out, r"chain 0 .* reaches")
     expect_failure("scan_bad_se", path_se, out, r"chain 0 (differs|is [xz])")
+    expect_failure("scan_bad_clock", path_clock, out, rf"chain 0 differs .* after {traced['length'] - 1} cycles")
     print(f"{NAME}: PASS")
 
 
