@@ -71,6 +71,26 @@ against setup -15.0 ps and hold -18.1 ps on top-r13's routed database read the s
 from ``u_wload/half_full[0]`` (``clk``) through ``u_seq`` and three buffers across the die to
 ``u_regs/s_axi_rdata[0]`` (``aclk``), a status read.
 
+ECO, first round
+================
+
+The first round moved 5 clock leaf buffers, joined 23 registers to nearer leaves, and moved 66 of the 126 ``clk``
+port registers whose clock arrival at SS lay over 40 ps from the mean (605.8 ps) to leaves nearer it: the clock
+stage's buffer copies left many more of them off the mean than top-r13's tree did (10 of 10 moved there). Then::
+
+    [INFO RSZ-0034] Found 272 slew violations.
+    [INFO RSZ-0094] Found 142 endpoints with setup violations.
+    [INFO RSZ-0046] Found 876 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 93 hold buffers.
+    [INFO FLW-0963] 151 delay cells moved to the centre of their loads
+    [INFO FLW-0948] 69 buffers and inverters sized up for slew
+    [INFO FLW-0960] round 1 legalized: setup WNS 10.3 ps, TNS 0.0 ps; hold WNS -2.8 ps
+    [INFO FLW-0960] round 1 repaired again and legalized: setup WNS 10.3 ps, TNS 0.0 ps; hold WNS 6.0 ps
+    [INFO FLW-0944] round 1: 2238 touched nets are routed again
+
+These slacks are the repair's own view, with the touched nets estimated from their placement. The round's detailed
+routing, the extraction that judges it and any further round were still running at the time of this record.
+
 Stage times
 ===========
 
@@ -88,5 +108,5 @@ finish (extraction)    325 s
 Not done
 ========
 
-* The ECO stage, the final database, the GDS and the whole sign-off run.
+* The end of the ECO stage, the final database, the GDS and the whole sign-off run.
 * Flat timing, the combined drop, scan shift and the views on this run.
