@@ -88,6 +88,18 @@ stage's buffer copies left many more of them off the mean than top-r13's tree di
     [INFO FLW-0960] round 1 repaired again and legalized: setup WNS 10.3 ps, TNS 0.0 ps; hold WNS 6.0 ps
     [INFO FLW-0944] round 1: 2238 touched nets are routed again
 
+The port registers that could not move show what the clock stage's buffer copies did to the tree's balance. The 32
+input-word registers of slot 2 are clocked at 517 ps at SS, 88 ps before the mean, and no leaf of their branch lies
+nearer it; slot 7's 28 are at 565 ps, 40 ps before it::
+
+    [WARNING FLW-0974] g_slot\[2\].u_fill_slice/input_word\[0\]$_DFF_P_ at 517.7 ps against a mean of 605.8 ps: no leaf of its branch nearer the mean within 40 um
+
+In top-r13 slot 2's input gate hung far from its driver with 79 ps of clock slew, which delayed its registers to the
+mean; its copy now drives the gate with 9 ps of slew and no delay to make up for the shorter path. Slot 2's input
+registers are therefore over the specification's 50 ps from the mean arrival at a port register, and the sign-off
+clock check is expected to fail there. The buffer copies must keep their sinks' arrival, for instance by delay cells
+ahead of each copy up to the original leaf's arrival, in the clock stage.
+
 These slacks are the repair's own view, with the touched nets estimated from their placement. The round's detailed
 routing, the extraction that judges it and any further round were still running at the time of this record.
 
