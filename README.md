@@ -32,7 +32,9 @@ off:
 - The clock stage gives far clock pins a copy of their buffer and moves hold delay cells to their loads.
 - The result queue's read pointer is one-hot and held in 16 copies (specification, RTL freeze).
 Run top-r14 (runs/top-r14.rst) takes this path from synthesis; at the time of writing it has been routed and its
-ECO stage is running. A rebuild of both levels from an empty `build/` (`make signoff`) has not been run.
+ECO stage is running. Its clock stage's buffer copies left slot 2's input-word port registers 88 ps before the mean
+clock arrival, over the specification's 50 ps, which the clock stage must mend before a rebuild can sign off. A
+rebuild of both levels from an empty `build/` (`make signoff`) has not been run.
 
 Open, in [signoff/pending](signoff/pending):
 - The clock slew at the clock-gate CLK pins (`make check-clock-gate-slew`), which sign-off's clock check does not
