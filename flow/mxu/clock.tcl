@@ -66,8 +66,12 @@ foreach name $::unclocked_banks {
 # legalization (flow/mxu/clock_leaves.tcl). The SRAMs are joined before that, so that each stays on a leaf of the
 # tree builder's.
 source flow/mxu/clock_leaves.tcl
+estimate_parasitics -placement
+set tree_arrivals [clock_pin_arrivals $block]
 split_clock_leaves $block 40.0
 move_clock_leaves $block 10.0
+estimate_parasitics -placement
+keep_clock_arrivals $block $tree_arrivals 15.0
 
 # After the tree, port budgets move to the mean register arrival, then setup and hold are repaired. The nets changed
 # above are estimated again before the SDC picks its reference register from the arrivals.

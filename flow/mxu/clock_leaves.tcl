@@ -223,3 +223,84 @@ proc split_name {name index} {
     }
     return "${name}_$index"
 }
+
+# arrival at the slow corner of every clock pin of a register or clock gate, by pin name
+proc clock_pin_arrivals {block} {
+    set arrivals {}
+    foreach inst [$block getInsts] {
+        foreach term [$inst getITerms] {
+            if {![clock_pin $term]} continue
+            set pin [get_pins -quiet "[$inst getName]/[[$term getMTerm] getName]"]
+            if {$pin eq ""} continue
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} continue
+            dict set arrivals [$inst getName]/[[$term getMTerm] getName] $arrival
+        }
+    }
+    return $arrivals
+}
+
+# The buffer copies and moves above shorten the wire to their clock pins, so those pins are clocked earlier than the
+# tree builder balanced them. In top-r14 slot 2's input gate, fed by a copy with 9 ps of slew where the long wire had
+# given 79, clocked its 32 port registers 88 ps before the mean. Each clock net whose pins now arrive on average more
+# than limit_ps earlier than in before gets delay buffers ahead of its driver until they are back within limit_ps.
+# Returns the number of buffers inserted.
+proc keep_clock_arrivals {block before limit_ps} {
+    # nets in order of their pins' arrival, so that a clock gate is mended ahead of the leaves behind it
+    set order {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set buffer [$driver getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} continue
+        set names {}
+        set sum 0.0
+        foreach term [$net getITerms] {
+            if {$term eq $driver || ![clock_pin $term]} continue
+            set name [[$term getInst] getName]/[[$term getMTerm] getName]
+            if {[dict exists $before $name]} {
+                lappend names $name
+                set sum [expr {$sum + [dict get $before $name]}]
+            }
+        }
+        if {[llength $names]} {
+            lappend order [list [expr {$sum / [llength $names]}] $net $buffer $names]
+        }
+    }
+    set inserted 0
+    foreach entry [lsort -real -index 0 $order] {
+        lassign $entry - net buffer names
+        set input ""
+        foreach term [$buffer getITerms] {
+            if {[$term isInputSignal]} { set input "[$buffer getName]/[[$term getMTerm] getName]" }
+        }
+        set start [shift_of $before $names]
+        set shift $start
+        set added 0
+        while {$shift < -$limit_ps && $added < 8} {
+            incr added
+            incr inserted
+            set name [$buffer getName]_delay_$added
+            insert_buffer -load_pins [get_pins $input] -buffer_cell BUFx4_ASAP7_75t_L \
+                -buffer_name [string map {\\ {}} $name] -net_name [string map {\\ {}} [$net getName]]_delay_$added
+            estimate_parasitics -placement
+            set shift [shift_of $before $names]
+        }
+        if {$added} {
+            utl::info FLW 925 [format "%s: %d delay buffers ahead of it bring its %d clock pins from %.1f ps to %.1f ps of the tree's arrival" \
+                [$buffer getName] $added [llength $names] $start $shift]
+        }
+    }
+    utl::info FLW 926 "$inserted delay buffers keep the clock arrival of moved or copied clock buffers"
+    return $inserted
+}
+
+proc shift_of {before names} {
+    set sum 0.0
+    foreach name $names {
+        set arrival [get_property [get_pins $name] arrival_max_rise]
+        set sum [expr {$sum + $arrival - [dict get $before $name]}]
+    }
+    return [expr {$sum / [llength $names]}]
+}
