@@ -33,7 +33,8 @@ off:
 - The result queue's read pointer is one-hot and held in 16 copies (specification, RTL freeze).
 Run top-r14 (runs/top-r14.rst) takes this path from synthesis; at the time of writing it has been routed and its
 ECO stage is running. Its clock stage's buffer copies left slot 2's input-word port registers 88 ps before the mean
-clock arrival, over the specification's 50 ps, which the clock stage must mend before a rebuild can sign off. A
+clock arrival, over the specification's 50 ps. The clock stage now puts delay buffers ahead of such copies; in a
+trial of that stage alone on top-r14's placement the same registers come 38.7 ps before the mean. A
 rebuild of both levels from an empty `build/` (`make signoff`) has not been run.
 
 Open, in [signoff/pending](signoff/pending):
