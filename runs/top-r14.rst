@@ -100,8 +100,19 @@ registers are therefore over the specification's 50 ps from the mean arrival at 
 clock check is expected to fail there. The buffer copies must keep their sinks' arrival, for instance by delay cells
 ahead of each copy up to the original leaf's arrival, in the clock stage.
 
-These slacks are the repair's own view, with the touched nets estimated from their placement. The round's detailed
-routing, the extraction that judges it and any further round were still running at the time of this record.
+These slacks are the repair's own view, with the touched nets estimated from their placement. The round's first
+detailed routing attempt stopped on a pin without access, on a register that the round had not touched, and the
+stage cleared the nets near it and started again::
+
+    [ERROR DRT-1231] Pin u_result/g_entry\[10\].word\[9\]$_DFF_P_/D does not have access point
+    [WARNING FLW-0970] detailed routing stopped on u_result/g_entry\[10\].word\[9\]$_DFF_P_/D without access (attempt 1): 136 nets near it lose their wires
+
+The second attempt, the extraction that judges the round and any further round were still running at the time of
+this record.
+
+After this run the clock stage gained delay buffers ahead of copied or moved clock buffers (commit 9a29126). A trial
+of the clock stage alone on this run's placement put slot 2's input registers 38.7 ps before the mean, against
+85.9 ps in this run's clock stage read the same way.
 
 Stage times
 ===========
