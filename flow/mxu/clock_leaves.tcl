@@ -259,9 +259,14 @@ proc keep_clock_arrivals {block before limit_ps} {
         foreach term [$net getITerms] {
             if {$term eq $driver || ![clock_pin $term]} continue
             set name [[$term getInst] getName]/[[$term getMTerm] getName]
-            if {[dict exists $before $name]} {
+            if {![dict exists $before $name]} continue
+            set sum [expr {$sum + [dict get $before $name]}]
+            # a clock gate is judged by the registers behind it, whose clock also follows the slew at its pin
+            set behind [registers_behind [$term getInst] $before]
+            if {[llength $behind]} {
+                lappend names {*}$behind
+            } else {
                 lappend names $name
-                set sum [expr {$sum + [dict get $before $name]}]
             }
         }
         if {[llength $names]} {
@@ -303,4 +308,32 @@ proc shift_of {before names} {
         set sum [expr {$sum + $arrival - [dict get $before $name]}]
     }
     return [expr {$sum / [llength $names]}]
+}
+
+# register clock pins behind a clock gate, through buffers, inverters and further gates, that before holds
+proc registers_behind {inst before} {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        return {}
+    }
+    set found {}
+    set queue [list $inst]
+    while {[llength $queue]} {
+        set queue [lassign $queue current]
+        set out [driven_net $current]
+        if {$out eq "NULL"} continue
+        foreach term [$out getITerms] {
+            if {[$term isOutputSignal]} continue
+            set load [$term getInst]
+            set master [[$load getMaster] getName]
+            if {[string match ICG* $master] || [regexp {^(BUF|INV)} $master]} {
+                lappend queue $load
+            } elseif {[clock_pin $term]} {
+                set name [$load getName]/[[$term getMTerm] getName]
+                if {[dict exists $before $name]} {
+                    lappend found $name
+                }
+            }
+        }
+    }
+    return $found
 }
