@@ -110,7 +110,7 @@ stage cleared the nets near it and started again::
 The second attempt, the extraction that judges the round and any further round were still running at the time of
 this record.
 
-After this run the clock stage gained delay buffers ahead of copied or moved clock buffers (commit 9a29126). A trial
+After this run the clock stage gained delay buffers ahead of copied or moved clock buffers, judged by the registers behind them (commits 9a29126 and ac8abe6). A trial
 of the clock stage alone on this run's placement put slot 2's input registers 38.7 ps before the mean, against
 85.9 ps in this run's clock stage read the same way.
 
