@@ -133,3 +133,10 @@ check-views-sdc-selftest:
 	    fi; \
 	done; \
 	if [ $$failed -eq 0 ]; then echo "$@: PASS"; else echo "$@: FAIL"; exit 1; fi
+
+# The clock figures of the integration notes (Clocks and Port budgets) from both levels' final databases, one
+# session a level and corner, three at a time with one thread each.
+CLOCK_NOTES ?= $(VIEWS_CHECKS)/clock_notes
+.PHONY: notes-clocks
+notes-clocks:
+	@python3 scripts/views/clock_notes.py $(call work,mxu) $(call work,mxu_tile) --out $(CLOCK_NOTES)
