@@ -31,11 +31,15 @@ off:
 - Every routing session sees the tile's routing abstract (no M5 obstruction on the master) and logs it.
 - The clock stage gives far clock pins a copy of their buffer and moves hold delay cells to their loads.
 - The result queue's read pointer is one-hot and held in 16 copies (specification, RTL freeze).
-Run top-r14 (runs/top-r14.rst) takes this path from synthesis; at the time of writing it has been routed and its
-ECO stage is running. Its clock stage's buffer copies left slot 2's input-word port registers 88 ps before the mean
-clock arrival, over the specification's 50 ps. The clock stage now puts delay buffers ahead of such copies; in a
-trial of that stage alone on top-r14's placement the same registers come 38.7 ps before the mean. A
-rebuild of both levels from an empty `build/` (`make signoff`) has not been run.
+
+A rebuild of both levels from an empty `build/` (`make signoff` in a clean clone, 8 threads) was started on
+commit 02abeff. The tile repeated tile-r4 byte for byte (the same views) in 18 minutes and passed its whole sign-off
+run again (runs/tile-r5.rst). The top (runs/top-r15.rst) was placed at +46.0 ps, routed with no overflow and no
+violation in 1 h 45 min, and read -72.1 ps setup and -21.5 ps hold on its own extraction: the worst class is the
+command pulse from `aclk` into the core counters, which carries about 460 ps of delay cells from the clock stage's
+hold repair. Its ECO stage repaired that to +10.2 ps and +3.8 ps before routing the touched nets again, and its
+detailed routing was still converging when this was written. The top's final database, views and sign-off of the
+new path are not yet made, and `make signoff` has not been seen to pass.
 
 Open, in [signoff/pending](signoff/pending):
 - The clock slew at the clock-gate CLK pins (`make check-clock-gate-slew`), which sign-off's clock check does not
@@ -103,5 +107,7 @@ The project needs the machine's EDA tools and nothing from a package registry:
 | `signoff run signoff/mxu.toml` | the top's whole sign-off run (27 minutes for top-r7, most of it DRC); it needs the tile's passing run under `build/signoff/mxu_tile` |
 | `make signoff` | both levels rebuilt to GDS with the top's views, the sign-off command on each, and every check of the project's own on the finished layouts; it takes hours. The committed views must first be renewed from the same build (`make views-commit`), or sign-off's `rebuilt` check fails |
 | `scripts/layout_picture.py` | the layout pictures of the run records, from a GDS (run with `$PYTHON_EXE`) |
+| `make notes-clocks` | the clock figures of the integration notes (insertion delay by corner, the port registers' spread from the mean) from both levels' final databases |
+| `scripts/timing_groups.py` | the worst setup and hold slack by path group at each mode and corner, and the worst setup endpoints by unit, from a sign-off run's endpoint slacks |
 
 `build/` holds every result and is never committed; each stage is redone when the content of its inputs changes.
