@@ -88,5 +88,36 @@ near it and started again::
 
     [WARNING FLW-0970] detailed routing stopped on u_result/g_entry\[8\].word\[295\]$_DFF_P_/SE without access (attempt 1): 151 nets near it lose their wires
 
-The second attempt went through the whole die (7,721, 1,218, 1,026, 39, 33, 33, 12 violations in its first seven
-iterations, about nine minutes each).
+The second attempt went through the whole die: 7,721, 1,218, 1,026 and 39 violations in its first four
+iterations, about nine minutes each, then 33, 12, 9 and 7 in the next ones, and 4 from the 15th iteration on. At the
+34th iteration, 1 h 50 min into the attempt, the same 4 markers remained. The stage then ends its detailed routing
+at iteration 64 and clears the nets at any marker that is left before a further attempt, each of which routes the
+whole die again. The session ended there: the ECO stage, the final database, the GDS, the views, the top's sign-off
+and the project's own checks of this run were not reached.
+
+Findings for the next run
+=========================
+
+* The aclk command pulse's delay cells come from the clock stage's hold repair on placement parasitics. After
+  routing, the nearest hold check through them has 77.9 ps of slack at FF, while setup misses by 72.1 ps at SS. The
+  pulse's hold need must be judged again once the wires are known, for instance by a setup-aware hold repair, where
+  the delay cells are inserted.
+* The ECO's detailed routing works over the whole die in every iteration, even with a few markers left, and its
+  first attempt stopped on a pin without access of an untouched register in both top-r14 and top-r15.
+* Slot 7's input-word registers are 48.5 ps before the mean at SS by the flow's measure, against sign-off's limit of
+  50 ps (5% of the period) at every corner.
+
+Stage times
+===========
+
+====================== ============
+stage                  time
+====================== ============
+synthesis              75 s
+floorplan              55 s
+placement              987 s
+clock tree             395 s
+routing                6,312 s
+finish (extraction)    365 s
+ECO                    over 2 h 50 min, not finished
+====================== ============

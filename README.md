@@ -37,8 +37,9 @@ commit 02abeff. The tile repeated tile-r4 byte for byte (the same views) in 18 m
 run again (runs/tile-r5.rst). The top (runs/top-r15.rst) was placed at +46.0 ps, routed with no overflow and no
 violation in 1 h 45 min, and read -72.1 ps setup and -21.5 ps hold on its own extraction: the worst class is the
 command pulse from `aclk` into the core counters, which carries about 460 ps of delay cells from the clock stage's
-hold repair. Its ECO stage repaired that to +10.2 ps and +3.8 ps before routing the touched nets again, and its
-detailed routing was still converging when this was written. The top's final database, views and sign-off of the
+hold repair. Its ECO stage repaired that to +10.2 ps and +3.8 ps before routing the touched nets again. The detailed
+routing of that round stopped once on a pin without access, then worked over the whole die and held at 4 markers
+from its 15th iteration to its 34th, when the session ended. The top's final database, views and sign-off of the
 new path are not yet made, and `make signoff` has not been seen to pass.
 
 Open, in [signoff/pending](signoff/pending):
