@@ -1,10 +1,12 @@
 # ECO on the routed top, on the finish stage's database and extraction (routed.odb, routed.spef under WORK_HOME).
-# Each round repairs slew, setup and hold at every corner of CORNERS on the extracted wires, legalizes only new and
-# resized cells, and routes again only the nets whose pins changed or moved: their global routes come from the
-# incremental global router, which runs around the repairs, and their detailed routes from the detailed router,
-# which keeps every other net's wires. A round after the first starts from this session's own extraction of the
-# previous round's result, and the rounds end when that extraction meets timing with no slew or capacitance
-# violation, or after ECO_ROUNDS. The stage writes 6_1_fill.odb, from which the final report and the GDS are made.
+# One round repairs slew, setup and hold at every corner of CORNERS on the extracted wires and legalizes only new
+# and resized cells; the incremental global router, which runs around the repairs, gives the touched nets their
+# global routes. Every signal net then loses its wires and keeps its global route, and a routing session of its own
+# (flow/mxu/eco_route.tcl) routes the whole die again from those routes, as the route stage does. In top-r9, top-r10,
+# top-r14 and top-r15 routing only the touched nets around the kept wires stopped on pins without access of untouched
+# registers and then held at a few markers for hours (top-r15: 4 markers from the 15th to the 34th iteration), while
+# routing from the global routes alone reached 0 markers in seven or eight iterations in every route stage since
+# top-r13. This session writes 7_eco.odb and the SDC for the routing session; the final report extracts the result.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(WORK_HOME)/routed.odb
@@ -34,144 +36,112 @@ report_slack "routed"
 remove_fillers
 source flow/mxu/route.tcl
 set delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_*}]
-set corner_names $::env(CORNERS)
-set extracted 0
 
-for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
-    # this session's extraction of the previous round's wires
-    if {$round > 1} {
-        if {!$extracted} {
-            define_process_corner -ext_model_index 0 X
-        }
-        set spef $::env(RESULTS_DIR)/eco_round[expr {$round - 1}].spef
-        extract_parasitics -ext_model_file $::env(RCX_RULES)
-        write_spef $spef
-        foreach corner $corner_names {
-            read_spef -corner $corner $spef
-        }
-        est::set_parasitics_src placement
-        incr extracted
-        report_slack "round [expr {$round - 1}] extracted"
-        set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-        if {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 && !$violations} {
-            utl::info FLW 930 "round [expr {$round - 1}] meets timing on its extraction; no further round"
-            break
-        }
-        report_check_types -max_slew -max_capacitance -violators -digits 1
-    }
-    utl::info FLW 931 "ECO round $round starts"
+set before [net_pins $block]
+set placed_before [placed_masters $block]
+global_route -start_incremental
 
-    set before [net_pins $block]
-    set placed_before [placed_masters $block]
-    global_route -start_incremental
+# Leaf buffers far from their registers, registers far from their clock buffer, and registers on port paths far
+# from the clock's mean arrival (flow/mxu/clock_leaves.tcl, flow/mxu/port_skew.tcl). In top-r7 80 register clock
+# pins were over the specification's 60 ps of clock slew at TT.
+foreach name [move_clock_leaves $block 10.0] {
+    dict unset placed_before $name
+}
+join_far_registers $block 30.0
+balance_port_registers $block clk slow 40.0 40.0
 
-    if {$round == 1} {
-        # Leaf buffers far from their registers, registers far from their clock buffer, and registers on port paths
-        # far from the clock's mean arrival (flow/mxu/clock_leaves.tcl, flow/mxu/port_skew.tcl). In top-r7 80
-        # register clock pins were over the specification's 60 ps of clock slew at TT.
-        foreach name [move_clock_leaves $block 10.0] {
-            dict unset placed_before $name
-        }
-        join_far_registers $block 30.0
-        balance_port_registers $block clk slow 40.0 40.0
+# Every input port meets a buffer first. In top-r4 one scan input went straight to its chain's first flop.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set loads [$net getITerms]
+    if {![llength $loads]} continue
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    incr port_buffers
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R \
+        -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
+}
+utl::info FLW 964 "$port_buffers input ports buffered"
 
-        # Every input port meets a buffer first. In top-r4 one scan input went straight to its chain's first flop.
-        set port_buffers 0
-        foreach bterm [$block getBTerms] {
-            if {[$bterm getIoType] ne "INPUT"} continue
-            set net [$bterm getNet]
-            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-            set loads [$net getITerms]
-            if {![llength $loads]} continue
-            if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
-            incr port_buffers
-            insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R \
-                -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
-        }
-        utl::info FLW 964 "$port_buffers input ports buffered"
-    }
+# Slew first, with the delay cells barred: in top-r7 repair_design took HB1xp67 as a buffer on long nets. The
+# constant test_mode is freed meanwhile, since a constant net shows no slew: in top-r8 a port buffer on it drove the
+# reset synchronizer gates with 513 ps at SS.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+set_case_analysis 0 [get_ports test_mode]
 
-    # Slew first, with the delay cells barred: in top-r7 repair_design took HB1xp67 as a buffer on long nets. The
-    # constant test_mode is freed meanwhile, since a constant net shows no slew: in top-r8 a port buffer on it drove
-    # the reset synchronizer gates with 513 ps at SS.
-    unset_case_analysis [get_ports test_mode]
-    repair_design -slew_margin 10 -cap_margin 10 -verbose
-    set_case_analysis 0 [get_ports test_mode]
+# Buffers are not removed, since removing one joins two nets whose global routes no longer meet at its pins. The
+# setup repair also judges again, on the extracted wires, the delay cells that the clock stage's hold repair put on
+# paths before routing (in top-r15 four on the aclk command pulse, where setup then missed by 72.1 ps at SS).
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 
-    # Buffers are not removed, since removing one joins two nets whose global routes no longer meet at its pins.
+# HB4xp67 stays barred: in top-r8 three of them on partial-sum wires reached 320.9 ps of slew at SS.
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 2 -verbose
+set_dont_use $delay_cells
+move_hold_cells_to_loads $block $placed_before 5.0
+
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+size_up_slow_drivers $block 300.0
+set_case_analysis 0 [get_ports test_mode]
+report_slack "repaired"
+
+# legalization, then a second repair if it cost slack
+legalize_new_cells $block $placed_before
+report_slack "legalized"
+if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+    set kept [placed_masters $block]
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
-
-    # HB4xp67 stays barred: in top-r8 three of them on partial-sum wires reached 320.9 ps of slew at SS.
     unset_dont_use $delay_cells
     repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 2 -verbose
     set_dont_use $delay_cells
-    move_hold_cells_to_loads $block $placed_before 5.0
+    move_hold_cells_to_loads $block $kept 5.0
+    legalize_new_cells $block $kept
+    report_slack "repaired again and legalized"
+}
+report_check_types -max_slew -max_capacitance -violators -digits 1
+if {[info exists ::env(ECO_STOP_AFTER_PLACEMENT)]} {
+    utl::info FLW 951 "stopping after detailed placement (ECO_STOP_AFTER_PLACEMENT)"
+    exit
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-    unset_case_analysis [get_ports test_mode]
-    repair_design -slew_margin 10 -cap_margin 10 -verbose
-    size_up_slow_drivers $block 300.0
-    set_case_analysis 0 [get_ports test_mode]
-    report_slack "round $round repaired"
-
-    # legalization, then a second repair if it cost slack
-    legalize_new_cells $block $placed_before
-    report_slack "round $round legalized"
-    if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
-        set kept [placed_masters $block]
-        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
-        unset_dont_use $delay_cells
-        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 2 -verbose
-        set_dont_use $delay_cells
-        move_hold_cells_to_loads $block $kept 5.0
-        legalize_new_cells $block $kept
-        report_slack "round $round repaired again and legalized"
-    }
-    report_check_types -max_slew -max_capacitance -violators -digits 1
-    if {[info exists ::env(ECO_STOP_AFTER_PLACEMENT)]} {
-        utl::info FLW 951 "stopping after detailed placement (ECO_STOP_AFTER_PLACEMENT)"
-        exit
-    }
-    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_round$round.rpt
-
-    # only the nets whose pins changed or moved lose their wires, and each must have a global route by now
-    set rerouted 0
-    set unguided {}
-    dict for {name pins} [net_pins $block] {
-        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-        set net [$block findNet $name]
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-        if {![llength [$net getGuides]]} {
+# Every signal net with two pins or more needs a global route: a touched net that has none stops the stage, and an
+# untouched one keeps its wires (the count is logged). All others lose their wires.
+set touched 0
+set cleared 0
+set kept_wires {}
+set unguided {}
+dict for {name pins} [net_pins $block] {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    set changed [expr {!([dict exists $before $name] && [dict get $before $name] eq $pins)}]
+    incr touched $changed
+    if {![llength [$net getGuides]]} {
+        if {$changed} {
             lappend unguided $name
+        } else {
+            lappend kept_wires $name
         }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr rerouted
+        continue
     }
-    if {[llength $unguided]} {
-        utl::error FLW 943 "[llength $unguided] touched nets have no global route, among them [lrange $unguided 0 4]"
-    }
-    utl::info FLW 944 "round $round: $rerouted touched nets are routed again"
-
-    set_propagated_clock [all_clocks]
-    route_eco $block
-    set markers $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_drc.rpt
-    if {[clear_marker_nets $block $markers] > 0} {
-        route_eco $block
-        if {[clear_marker_nets $block $markers 0] > 0} {
-            utl::warn FLW 984 "routing markers remain after the second routing run (report above)"
-        }
-    }
-    if {![design_is_routed -verbose]} {
-        utl::error FLW 945 "round $round left nets unrouted"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
     }
 }
+if {[llength $unguided]} {
+    utl::error FLW 943 "[llength $unguided] touched nets have no global route, among them [lrange $unguided 0 4]"
+}
+if {[llength $kept_wires]} {
+    utl::warn FLW 929 "[llength $kept_wires] untouched nets have no global route and keep their wires, among them [lrange $kept_wires 0 4]"
+}
+utl::info FLW 944 "$touched nets touched by the repair; $cleared signal nets lose their wires and are routed again from their global routes"
 
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-restore_tile_obstruction $block $tile_m5_boxes
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# The routing session reads the tile master as this one does, without its M5 obstruction.
+orfs_write_db $::env(RESULTS_DIR)/7_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
