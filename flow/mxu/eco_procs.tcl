@@ -50,8 +50,9 @@ proc clear_nets_near {block inst} {
 # Pin access again for the cells that moved or are new. In top-r5 the router stopped on an unchanged flop's scan
 # enable pin without an access point (DRT-1231), on a net the ECO had not touched. When it stops so, the wires of
 # every net on that cell and on the cells within 2 um of it are removed (their global routes stay) and the router
-# runs again, up to eight times.
-proc route_eco {block} {
+# runs again, up to eight times. The router stops at end_iter: in top-r6 and top-r15 it held at 4 to 18 markers
+# from its 15th to its 64th iteration, and the nets at those markers are better routed again afresh.
+proc route_eco {block {end_iter 64}} {
     set micron [$block getDbUnitsPerMicron]
     set stem $::env(RUN_LOG_NAME_STEM)
     for {set attempt 1} {$attempt <= 8} {incr attempt} {
@@ -59,7 +60,8 @@ proc route_eco {block} {
         utl::teeStringBegin
         set failed [catch {
             pin_access
-            detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -droute_end_iter 64 -verbose 1
+            detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -droute_end_iter $end_iter \
+                -drc_report_iter_step 5 -verbose 1
         } result]
         set text [utl::teeStringEnd]
         if {!$failed} return

@@ -10,11 +10,11 @@ source $::env(WORK_HOME)/tile_m5.tcl
 report_tile_abstract $block
 
 # pin access and detailed routing; a stop on a pin without access or on a net left in pieces clears the nets there
-# and routes again (route_eco, flow/mxu/eco_procs.tcl)
-route_eco $block
+# and routes again (route_eco, flow/mxu/eco_procs.tcl); the route stage reached 0 markers by its 8th iteration
+route_eco $block 30
 set markers $::env(REPORTS_DIR)/$::env(RUN_LOG_NAME_STEM)_drc.rpt
 if {[clear_marker_nets $block $markers] > 0} {
-    route_eco $block
+    route_eco $block 30
     if {[clear_marker_nets $block $markers 0] > 0} {
         utl::warn FLW 984 "routing markers remain after the second routing run (report above)"
     }
