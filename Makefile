@@ -1,9 +1,13 @@
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= build
 NUM_CORES = 8
+TOP_CORES = 12
 
+# a stage repeats exactly only with the same tools and thread count, so both are part of its key
 export NUM_CORES
-export STAGE_KEY := $(shell yosys -V) openroad $(shell openroad -version) cores $(NUM_CORES)
+TOOLS_KEY := $(shell yosys -V) openroad $(shell openroad -version)
+export STAGE_KEY := $(TOOLS_KEY) cores $(NUM_CORES)
+TOP_KEY := $(TOOLS_KEY) cores $(TOP_CORES)
 
 .PHONY: all tile
 all: tile

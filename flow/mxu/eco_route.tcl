@@ -1,7 +1,7 @@
 # The ECO's routing session (flow/mxu/eco.tcl): detailed routing of the ECO's database from the global routes, with
 # the tile abstract that the route stage sees, then fill, the supply connections and the tile master's M5
-# obstruction back, into 6_1_fill.odb, from which the final report and the GDS are made. It runs at its own thread
-# count (ECO_ROUTE_CORES, part of the stage's key), since it is the only process of the stage and holds no timing.
+# obstruction back, into 6_1_fill.odb, from which the final report and the GDS are made. It holds no timing, so
+# the router has the memory that the route stage's has.
 source $::env(SCRIPTS_DIR)/load.tcl
 read_db $::env(RESULTS_DIR)/7_eco.odb
 set block [ord::get_db_block]

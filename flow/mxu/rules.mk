@@ -8,13 +8,14 @@ TOP_FLOORPLAN := flow/mxu/geometry.tcl flow/mxu/outline.tcl flow/mxu/pins.tcl fl
 TOP_SCAN := flow/mxu/scan.tcl flow/common/scan.tcl
 TOP_PLACE := flow/mxu/scan_enable.tcl flow/mxu/post_place.tcl
 TOP_REPORTS := flow/common/report.tcl flow/mxu/report.tcl flow/mxu/picture.py
-top_orfs = $(call orfs,mxu) $(TOP_VIEWS)
+top_orfs = $(call orfs,mxu) $(TOP_VIEWS) NUM_CORES=$(TOP_CORES)
+top_stage = STAGE_KEY='$(TOP_KEY)' $(call stage,mxu,$(1))
 
 .PHONY: top mxu-synth mxu-floorplan mxu-place mxu-cts mxu-route mxu-finish mxu-eco clean-mxu
 top: mxu-eco
 
 mxu-synth: mxu_tile-views
-	@$(call stage,mxu,synth) $(call results,mxu)/1_synth.odb \
+	@$(call top_stage,synth) $(call results,mxu)/1_synth.odb \
 	    $(call work,mxu_tile)/views.stamp $(TOP_RTL) $(call config,mxu) $(TOP_SDC) $(TOP_REPORTS) \
 	    flow/mxu/tile_lef.py -- \
 	    sh -c 'mkdir -p $(call work,mxu) && \
@@ -27,7 +28,7 @@ mxu-synth: mxu_tile-views
 # The sign-off configuration reads the bump map from flow/mxu/bumps.toml, so the floorplan stops when that file
 # no longer matches the grid.
 mxu-floorplan: mxu-synth
-	@$(call stage,mxu,floorplan) $(call results,mxu)/2_floorplan.odb \
+	@$(call top_stage,floorplan) $(call results,mxu)/2_floorplan.odb \
 	    $(call work,mxu)/synth.stamp $(call config,mxu) $(TOP_SDC) $(TOP_SCAN) $(TOP_FLOORPLAN) flow/mxu/bumps.toml -- \
 	    sh -c '$(top_orfs) run RUN_SCRIPT=flow/mxu/outline.tcl RUN_LOG_NAME_STEM=2_0_outline && \
 	        $(top_orfs) do-floorplan && \
@@ -36,14 +37,14 @@ mxu-floorplan: mxu-synth
 	            { echo "flow/mxu/bumps.toml differs from the floorplan: copy $(call work,mxu)/bumps.toml"; exit 1; }; }'
 
 mxu-place: mxu-floorplan
-	@$(call stage,mxu,place) $(call results,mxu)/3_place.odb \
+	@$(call top_stage,place) $(call results,mxu)/3_place.odb \
 	    $(call work,mxu)/floorplan.stamp $(call config,mxu) $(TOP_SCAN) $(TOP_PLACE) $(TOP_REPORTS) -- \
 	    sh -c '$(top_orfs) do-place && \
 	        cp $(call results,mxu)/3_place.odb $(call work,mxu)/placed.odb && \
 	        $(top_orfs) run RUN_SCRIPT=flow/mxu/report.tcl RUN_LOG_NAME_STEM=3_7_report REPORT_STAGE=place'
 
 mxu-cts: mxu-place
-	@$(call stage,mxu,cts) $(call results,mxu)/4_cts.odb \
+	@$(call top_stage,cts) $(call results,mxu)/4_cts.odb \
 	    $(call work,mxu)/place.stamp $(call config,mxu) $(TOP_SDC) flow/mxu/clock.tcl flow/mxu/clock_leaves.tcl flow/mxu/eco_procs.tcl flow/mxu/rc.tcl $(TOP_REPORTS) -- \
 	    sh -c '$(top_orfs) do-cts && \
 	        $(top_orfs) run RUN_SCRIPT=flow/mxu/report.tcl RUN_LOG_NAME_STEM=4_2_report REPORT_STAGE=cts'
@@ -51,33 +52,31 @@ mxu-cts: mxu-place
 # The stock repair after global routing is replaced by flow/mxu/grt.tcl: the stock one bars the delay cells again
 # and repaired hold with buffers alone, which took over 40 minutes in top-r3.
 mxu-route: mxu-cts
-	@$(call stage,mxu,route) $(call results,mxu)/5_route.odb \
+	@$(call top_stage,route) $(call results,mxu)/5_route.odb \
 	    $(call work,mxu)/cts.stamp $(call config,mxu) flow/mxu/grt.tcl flow/mxu/route_abstract.tcl flow/mxu/eco_procs.tcl -- \
 	    $(top_orfs) do-route SKIP_INCREMENTAL_REPAIR=1
 
 # The finish stage keeps its database and parasitics as the ECO's starting point.
 mxu-finish: mxu-route
-	@$(call stage,mxu,finish) $(call work,mxu)/routed.odb \
+	@$(call top_stage,finish) $(call work,mxu)/routed.odb \
 	    $(call work,mxu)/route.stamp $(call config,mxu) flow/mxu/final.tcl -- \
 	    sh -c '$(top_orfs) do-finish && \
 	        cp $(call results,mxu)/6_final.spef $(call work,mxu)/routed.spef && \
 	        cp $(call results,mxu)/6_final.odb $(call work,mxu)/routed.odb'
 
 # The ECO (flow/mxu/eco.tcl) repairs the routed database on extracted parasitics, and its routing session
-# (flow/mxu/eco_route.tcl) routes it again from the global routes at ECO_ROUTE_CORES threads; the final report
+# (flow/mxu/eco_route.tcl) routes it again from the global routes; the final report
 # extracts the result again, and the tile's GDS is merged into the top's. The SRAM model has no GDS, and its cells
 # stay empty. The settings are part of the stage's key.
-ECO_ROUTE_CORES := 12
-ECO_SETTINGS := ECO_SETUP_MARGIN=12 ECO_HOLD_MARGIN=10 ECO_ROUTE_CORES=$(ECO_ROUTE_CORES) CORNERS="slow typical fast" \
+ECO_SETTINGS := ECO_SETUP_MARGIN=12 ECO_HOLD_MARGIN=10 CORNERS="slow typical fast" \
     TYPICAL_LIB_FILES="\$$(TC_NLDM_LIB_FILES) \$$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(call work,mxu_tile)/mxu_tile_typical.lib"
 mxu-eco: mxu-finish
-	@STAGE_KEY='$(STAGE_KEY) $(ECO_SETTINGS)' $(call stage,mxu,eco) $(call work,mxu)/final.gds \
+	@STAGE_KEY='$(TOP_KEY) $(ECO_SETTINGS)' $(call stage,mxu,eco) $(call work,mxu)/final.gds \
 	    $(call work,mxu)/finish.stamp $(call config,mxu) $(TOP_SDC) flow/mxu/eco.tcl flow/mxu/eco_route.tcl \
 	    flow/mxu/eco_procs.tcl flow/mxu/clock_leaves.tcl flow/mxu/port_skew.tcl flow/mxu/route.tcl flow/mxu/rc.tcl \
 	    flow/mxu/final.tcl $(call work,mxu_tile)/finish.stamp -- \
 	    sh -c '$(top_orfs) run RUN_SCRIPT=flow/mxu/eco.tcl RUN_LOG_NAME_STEM=7_eco $(ECO_SETTINGS) && \
-	        $(top_orfs) run RUN_SCRIPT=flow/mxu/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route $(ECO_SETTINGS) \
-	            NUM_CORES=$(ECO_ROUTE_CORES) && \
+	        $(top_orfs) run RUN_SCRIPT=flow/mxu/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route $(ECO_SETTINGS) && \
 	        $(top_orfs) do-6_final.sdc do-6_report do-gds && \
 	        cp $(call results,mxu)/6_final.odb $(call work,mxu)/final.odb && \
 	        cp $(call results,mxu)/6_final.gds $(call work,mxu)/final.gds'
