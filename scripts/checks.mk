@@ -74,12 +74,13 @@ check-selftest:
 # The whole sign-off: both levels rebuilt to GDS, the sign-off command on each level, then the project's own checks
 # on the finished layouts. Every step runs, and the target fails if any of them failed. It takes hours.
 SIGNOFF_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SIGNOFF_CORES = 12
 .PHONY: signoff
 signoff:
 	@failed=""; \
 	$(MAKE) --no-print-directory tile top views || failed="$$failed build"; \
-	signoff run signoff/mxu_tile.toml || failed="$$failed signoff:mxu_tile"; \
-	signoff run signoff/mxu.toml || failed="$$failed signoff:mxu"; \
+	signoff run signoff/mxu_tile.toml -j $(SIGNOFF_CORES) || failed="$$failed signoff:mxu_tile"; \
+	signoff run signoff/mxu.toml -j $(SIGNOFF_CORES) || failed="$$failed signoff:mxu"; \
 	for check in check-scan-tile check-scan-top check-xreset check-capture-fault check-flat check-ir-total \
 	    check-clock-gate-slew check-views check-selftest check-views-selftest check-views-sdc-selftest check-formal; do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
