@@ -28,5 +28,6 @@ top-r12 halo stacks, hold cells sign-off FAIL     −28.5     −161.1    +29.3 
 top-r13 last ECO round          sign-off PASS     +2.1      0         +29.5     —          0     9,053       `top-r13 <top-r13.rst>`_
 top-r14 new path, routed        detailed route    −76.1     −1,004.5  −17.7     0          0     —           `top-r14 <top-r14.rst>`_
 tile-r5 clean rebuild           sign-off PASS     +65.1     0         +8.4      0          0     3,179       `tile-r5 <tile-r5.rst>`_
+tile-r6 rebuild, slower machine sign-off PASS     +65.1     0         +8.4      0          0     3,179       `tile-r6 <tile-r6.rst>`_
 top-r15 clean rebuild           ECO               −72.1     −194.7    −21.5     0          0     —           `top-r15 <top-r15.rst>`_
 =============================== ================= ========= ========= ========= ========== ===== =========== ==========================

@@ -100,13 +100,13 @@ The project needs the machine's EDA tools and nothing from a package registry:
 | `make mxu_tile-place` | tile synthesis, floorplan and placement (databases under `build/mxu_tile/`) |
 | `make tile` | the tile through GDS and its timing views |
 | `make mxu-place` | top synthesis, floorplan and placement with the tile as a macro |
-| `make top` | the top through its clock tree, routing, the ECO on the routed database (`flow/mxu/eco.tcl`: rounds of repair on extracted parasitics, each routing again only the nets it touches) and GDS, on the finished tile's views |
+| `make top` | the top through its clock tree, routing, the ECO on the routed database (`flow/mxu/eco.tcl`: one repair round on extracted parasitics, then `flow/mxu/eco_route.tcl`, which routes every signal net again from its global route) and GDS, on the finished tile's views; the top's stages run at 12 threads (`TOP_CORES`), the tile's at 8 (`NUM_CORES`), and each count is part of its stages' key |
 | `make check-scan-tile`, `check-scan-top`, `check-xreset`, `check-capture-fault`, `check-selftest` | scan shift through every chain, the four-state reset simulation, a stuck clock-gate enable seen in capture, and those checks on bad inputs |
 | `make check-flat`, `check-ir-total`, `check-clock-gate-slew`, `check-formal` | flat timing of both levels, their combined static drop, the clock slew at every clock-gate CLK pin at TT, and the RESULTS counter's unit proof |
 | `make views`, `views-commit`, `check-views`, `check-views-selftest` | the top's hand-off views from its final database (under `build/mxu/views/`), the small ones copied into `views/`, and the top's Liberty held to its sign-off at the ports (and refused when written wrongly) |
 | `signoff run signoff/mxu_tile.toml` | the tile's whole sign-off run (about 9 minutes on 6 cores) |
 | `signoff run signoff/mxu.toml` | the top's whole sign-off run (27 minutes for top-r7, most of it DRC); it needs the tile's passing run under `build/signoff/mxu_tile` |
-| `make signoff` | both levels rebuilt to GDS with the top's views, the sign-off command on each, and every check of the project's own on the finished layouts; it takes hours. The committed views must first be renewed from the same build (`make views-commit`), or sign-off's `rebuilt` check fails |
+| `make signoff` | both levels rebuilt to GDS with the top's views, the sign-off command on each (12 cores, `SIGNOFF_CORES`), and every check of the project's own on the finished layouts; it takes hours. The committed views must first be renewed from the same build (`make views-commit`), or sign-off's `rebuilt` check fails |
 | `scripts/layout_picture.py` | the layout pictures of the run records, from a GDS (run with `$PYTHON_EXE`) |
 | `make notes-clocks` | the clock figures of the integration notes (insertion delay by corner, the port registers' spread from the mean) from both levels' final databases |
 | `scripts/timing_groups.py` | the worst setup and hold slack by path group at each mode and corner, and the worst setup endpoints by unit, from a sign-off run's endpoint slacks |
