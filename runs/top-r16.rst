@@ -71,6 +71,9 @@ The global router ended with no overflow (M6 at 27.0% of its capacity). Its repa
 571 hold buffers and moved 163 delay cells to their loads, leaving setup +1.7 ps and hold -5.2 ps on global-route
 parasitics, as in top-r15.
 
-Detailed routing started at 23:01 and reached 12,904 violations in its first iteration (37 min, 28.7 GB at 12
-threads, against 35.1 GB at 8 threads in top-r15). The run was still routing when this part of the record was
-written.
+Detailed routing took seven iterations to 0 violations (12,904, 2,298, 1,601, 46, 11, 11, 0) in 2 h 9 min at 12
+threads, with a peak of 37.3 GB (top-r15: 1 h 31 min at 8 threads on the faster machine, 35.1 GB). The routed
+database, read on its own extraction at SS, TT and FF by the ECO stage, is top-r15's to the tenth of a
+picosecond::
+
+    [INFO FLW-0960] routed: setup WNS -72.1 ps, TNS -194.7 ps; hold WNS -21.5 ps

@@ -24,23 +24,25 @@ top, one of them with a database copied by hand.
 
 Since top-r13 the top's flow and RTL have changed, and the current commit has not yet been built to GDS and signed
 off:
-- The three ECO rounds are one scripted stage (`flow/mxu/eco.tcl`): rounds of repair on extracted parasitics, each
-  routing again only the nets it touches, with the shared procedures in `flow/mxu/eco_procs.tcl`.
+- The three ECO rounds are one scripted stage (`flow/mxu/eco.tcl`): one round of repair on extracted parasitics,
+  then a routing session (`flow/mxu/eco_route.tcl`) that routes every signal net again from its global route, with
+  the shared procedures in `flow/mxu/eco_procs.tcl`.
 - The via stacks from the rails to the tiles' halo straps are built with the grid, clear of every macro and macro
   pin track by rule (`flow/mxu/supply.tcl`).
 - Every routing session sees the tile's routing abstract (no M5 obstruction on the master) and logs it.
 - The clock stage gives far clock pins a copy of their buffer and moves hold delay cells to their loads.
 - The result queue's read pointer is one-hot and held in 16 copies (specification, RTL freeze).
 
-A rebuild of both levels from an empty `build/` (`make signoff` in a clean clone, 8 threads) was started on
-commit 02abeff. The tile repeated tile-r4 byte for byte (the same views) in 18 minutes and passed its whole sign-off
-run again (runs/tile-r5.rst). The top (runs/top-r15.rst) was placed at +46.0 ps, routed with no overflow and no
-violation in 1 h 45 min, and read -72.1 ps setup and -21.5 ps hold on its own extraction: the worst class is the
-command pulse from `aclk` into the core counters, which carries about 460 ps of delay cells from the clock stage's
-hold repair. Its ECO stage repaired that to +10.2 ps and +3.8 ps before routing the touched nets again. The detailed
-routing of that round stopped once on a pin without access, then worked over the whole die and held at 4 markers
-from its 15th iteration to its 34th, when the session ended. The top's final database, views and sign-off of the
-new path are not yet made, and `make signoff` has not been seen to pass.
+Two rebuilds of both levels from an empty `build/` (`make signoff` in a clean clone) have been started, and neither
+has yet reached the top's final database. In both the tile repeated tile-r4 byte for byte (the same views) and
+passed its whole sign-off run again (runs/tile-r5.rst, runs/tile-r6.rst). The top was placed at +46.0 ps, routed with
+no overflow and no violation, and read -72.1 ps setup and -21.5 ps hold on its own extraction (runs/top-r15.rst,
+runs/top-r16.rst). The worst class is the command pulse from `aclk` into the core counters. Its `clk` receivers are
+clocked about 150 ps after the `aclk` registers, which the clock stage balances to the mean of all `clk` registers,
+so the hold repair pads the pulse with delay cells that then cost setup at SS. In top-r15 the ECO's routing of the
+touched nets around kept wires held at 4 markers for hours; the ECO stage now routes every net again from its global
+route in a session of its own. On the machine of top-r16 the route stage alone took 2 h 36 min at 12 threads, and the
+rebuild took 4 h 13 min to the routed top, before the ECO, the views and sign-off. `make signoff` has not been seen to pass.
 
 Open, in [signoff/pending](signoff/pending):
 - The clock slew at the clock-gate CLK pins (`make check-clock-gate-slew`), which sign-off's clock check does not
