@@ -77,3 +77,41 @@ database, read on its own extraction at SS, TT and FF by the ECO stage, is top-r
 picosecond::
 
     [INFO FLW-0960] routed: setup WNS -72.1 ps, TNS -194.7 ps; hold WNS -21.5 ps
+
+ECO
+===
+
+The repair round started from the routed database at 01:28 and took 25 minutes. It moved 5 clock leaf buffers,
+joined 23 registers to nearer leaves and moved 3 of the 67 ``clk`` port registers that lay over 40 ps from the mean
+arrival (603.2 ps at SS), as in top-r15; slot 7's input-word registers again have no nearer leaf (48.5 ps before
+the mean at worst). Then it repaired slew (149 cells resized, 90 buffers), setup and hold, where the hold repair at
+the new 10 ps margin inserted 1,209 cells (top-r15's round at 6 ps: 167) and 253 of them moved to their loads::
+
+    [INFO FLW-0960] repaired: setup WNS 15.1 ps, TNS 0.0 ps; hold WNS 3.8 ps
+    [INFO FLW-0960] legalized: setup WNS 15.1 ps, TNS 0.0 ps; hold WNS 3.8 ps
+    [INFO FLW-0944] 4168 nets touched by the repair; 50782 signal nets lose their wires and are routed again from their global routes
+
+Two clock buffers that the leaf move placed were legalized 10.6 and 21.7 um away (``clkbuf_4_5_0_s_axi_aclk`` the
+farther). The hold repair stopped short of its margin at 3.8 ps, as in top-r15. The routing session started at
+01:54 at 12 threads. At the time of this record it was in its first iteration; its result, the final database, the
+GDS, the views, the top's sign-off and the project's own checks of this run are not yet made.
+
+Stage times
+===========
+
+====================== ============ ============
+stage                  top-r16      top-r15
+====================== ============ ============
+threads                12           8
+synthesis              153 s        75 s
+floorplan              122 s        55 s
+placement              1,669 s      987 s
+clock tree             868 s        395 s
+routing                9,366 s      6,312 s
+finish (extraction)    478 s        365 s
+ECO repair             1,500 s      —
+ECO routing            running      —
+====================== ============ ============
+
+Not run on top-r16: the end of the ECO, the final report, GDS, views, sign-off, flat timing, the combined drop
+check and the scan and reset simulations on the finished layout.

@@ -41,7 +41,8 @@ runs/top-r16.rst). The worst class is the command pulse from `aclk` into the cor
 clocked about 150 ps after the `aclk` registers, which the clock stage balances to the mean of all `clk` registers,
 so the hold repair pads the pulse with delay cells that then cost setup at SS. In top-r15 the ECO's routing of the
 touched nets around kept wires held at 4 markers for hours; the ECO stage now routes every net again from its global
-route in a session of its own. On the machine of top-r16 the route stage alone took 2 h 36 min at 12 threads, and the
+route in a session of its own. In top-r16 its repair round reached +15.1 ps setup and +3.8 ps hold on the extracted
+wires, and its routing was running when these lines were written. On the machine of top-r16 the route stage alone took 2 h 36 min at 12 threads, and the
 rebuild took 4 h 13 min to the routed top, before the ECO, the views and sign-off. `make signoff` has not been seen to pass.
 
 Open, in [signoff/pending](signoff/pending):
