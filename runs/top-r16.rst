@@ -93,7 +93,9 @@ the new 10 ps margin inserted 1,209 cells (top-r15's round at 6 ps: 167) and 253
 
 Two clock buffers that the leaf move placed were legalized 10.6 and 21.7 um away (``clkbuf_4_5_0_s_axi_aclk`` the
 farther). The hold repair stopped short of its margin at 3.8 ps, as in top-r15. The routing session started at
-01:54 at 12 threads. At the time of this record it was in its first iteration; its result, the final database, the
+01:54 at 12 threads. Its first iteration ended with 13,741 violations after 36 min 40 s at a peak of 28.0 GB, close
+to the route stage's first iteration (12,904 in 37 min 24 s). At the time of this record it was in its second
+iteration; its result, the final database, the
 GDS, the views, the top's sign-off and the project's own checks of this run are not yet made.
 
 Stage times
