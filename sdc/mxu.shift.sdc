@@ -16,10 +16,11 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 
-# shift mode: the clock gates are held open and the reset synchronizers pass their pins through
+# test mode: the reset synchronizers pass their pins through
 set_case_analysis 1 [get_ports test_mode]
-# shift mode: every scan flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free: the tester drops it for each capture cycle and raises it again, within the shift input
+# budget below, so its paths to every scan flop's select and every clock gate's test enable are timed here,
+# together with the shift paths (scan_en 1) and the capture paths (scan_en 0).
 
 # port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

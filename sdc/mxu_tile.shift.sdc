@@ -11,9 +11,9 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# shift mode: every scan flop takes its scan input, and the clock gates are held open so that every register
-# shifts
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free: the tester drops it for each capture cycle and raises it again, within the shift input
+# budget below, so its paths to every scan flop's select and every clock gate's test enable are timed here,
+# together with the shift paths (scan_en 1) and the capture paths (scan_en 0).
 
 # port drivers and loads
 # The timing views for the top are written without a driver, because the top's own cells drive these pins.
