@@ -72,8 +72,8 @@ mxu_tile-finish: mxu_tile-route
 	        cp $(call results,mxu_tile)/6_final.odb $(call work,mxu_tile)/final.odb && \
 	        cp $(call results,mxu_tile)/6_final.gds $(call work,mxu_tile)/final.gds'
 
-# The top is built on views of the finished tile. TILE_VIEWS_FROM = place gives views of the placed tile, for the
-# landing checks, which do not route the tile.
+# The tile's views are written from its finished database. TILE_VIEWS_FROM = place gives views of the placed tile,
+# for the landing checks, which do not route the tile.
 TILE_VIEWS_FROM ?= final
 ifeq ($(TILE_VIEWS_FROM),final)
 tile_view_stage := finish

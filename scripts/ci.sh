@@ -63,7 +63,7 @@ step tile-floorplan openroad -python -exit -no_splash scripts/check_floorplan.py
 step tile-floorplan-bad-input expect_failure openroad -python -exit -no_splash scripts/check_floorplan.py mxu_tile \
     build/mxu_tile/placed.odb --floorplan build/mxu_tile/results/asap7/mxu_tile/base/2_floorplan.odb --config tests/checks/tile_bad_config.mk
 step tile-slvt python3 scripts/slvt_share.py build/mxu_tile/placed.odb
-step top-synth make mxu-synth TILE_VIEWS_FROM=place
+step top-synth make mxu_tile-views mxu-synth TILE_VIEWS_FROM=place
 step top-early signoff run signoff/mxu.toml --early build/mxu/synth.v --out "$out/mxu.early"
 lib=$FLOW_HOME/platforms/asap7/lib/NLDM
 liberty=($lib/asap7sc7p5t_*_{LVT,RVT,SLVT}_SS_nldm_2*.lib* $lib/fakeram_256x128.lib build/mxu_tile/mxu_tile_slow.lib)

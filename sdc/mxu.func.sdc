@@ -42,6 +42,8 @@ set_output_delay {*}$core -max 450 [get_ports {res_valid res_data[*]}]
 set_output_delay {*}$core -min 0 [get_ports {res_valid res_data[*]}]
 
 # test ports
+# scan_en and test_mode are held low in function, so these delays act only where the flow leaves scan_en free for
+# its hold repair. Their switching in test is timed by the shift constraints.
 set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$core -max 500 $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs

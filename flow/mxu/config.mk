@@ -3,8 +3,8 @@ export PLATFORM = asap7
 
 # hardened tile and SRAM views
 MXU_TILE_LEF ?= build/mxu/mxu_tile.lef
-MXU_TILE_LIB ?= build/mxu_tile/mxu_tile_slow.lib
-MXU_TILE_FAST_LIB ?= build/mxu_tile/mxu_tile_fast.lib
+MXU_TILE_LIB ?= views/mxu_tile_slow.lib
+MXU_TILE_FAST_LIB ?= views/mxu_tile_fast.lib
 MXU_TILE_GDS ?= build/mxu_tile/final.gds
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(MXU_TILE_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(MXU_TILE_LIB)

@@ -1,8 +1,11 @@
 # mxu
 TOP_RTL := $(call setting,mxu,VERILOG_FILES)
 TOP_SDC := flow/mxu/flow.sdc sdc/mxu.func.sdc sdc/mxu.shift.sdc
-TOP_VIEWS := MXU_TILE_LEF=$(call work,mxu)/mxu_tile.lef MXU_TILE_LIB=$(call work,mxu_tile)/mxu_tile_slow.lib \
-    MXU_TILE_FAST_LIB=$(call work,mxu_tile)/mxu_tile_fast.lib MXU_TILE_GDS=$(call work,mxu_tile)/final.gds
+# The top is built on the tile's committed hand-off views, so it need not wait for the tile. Sign-off holds them
+# to the views of the rebuilt tile ([[rebuilt]] in signoff/mxu_tile.toml), and the ECO merges the rebuilt tile's GDS.
+TILE_VIEWS := views
+TOP_VIEWS := MXU_TILE_LEF=$(call work,mxu)/mxu_tile.lef MXU_TILE_LIB=$(TILE_VIEWS)/mxu_tile_slow.lib \
+    MXU_TILE_FAST_LIB=$(TILE_VIEWS)/mxu_tile_fast.lib MXU_TILE_GDS=$(call work,mxu_tile)/final.gds
 TOP_FLOORPLAN := flow/mxu/geometry.tcl flow/mxu/outline.tcl flow/mxu/pins.tcl flow/mxu/macros.tcl flow/mxu/pdn.tcl flow/mxu/pdn_post.tcl flow/mxu/supply.tcl \
     flow/mxu/bumps.tcl flow/mxu/route.tcl
 TOP_SCAN := flow/mxu/scan.tcl flow/common/scan.tcl
@@ -14,12 +17,12 @@ top_stage = STAGE_KEY='$(TOP_KEY)' $(call stage,mxu,$(1))
 .PHONY: top mxu-synth mxu-floorplan mxu-place mxu-cts mxu-route mxu-finish mxu-eco clean-mxu
 top: mxu-eco
 
-mxu-synth: mxu_tile-views
+mxu-synth:
 	@$(call top_stage,synth) $(call results,mxu)/1_synth.odb \
-	    $(call work,mxu_tile)/views.stamp $(TOP_RTL) $(call config,mxu) $(TOP_SDC) $(TOP_REPORTS) \
+	    $(addprefix $(TILE_VIEWS)/mxu_tile,.lef _slow.lib _fast.lib) $(TOP_RTL) $(call config,mxu) $(TOP_SDC) $(TOP_REPORTS) \
 	    flow/mxu/tile_lef.py -- \
 	    sh -c 'mkdir -p $(call work,mxu) && \
-	        python3 flow/mxu/tile_lef.py $(call work,mxu_tile)/mxu_tile.lef $(call work,mxu)/mxu_tile.lef \
+	        python3 flow/mxu/tile_lef.py $(TILE_VIEWS)/mxu_tile.lef $(call work,mxu)/mxu_tile.lef \
 	            $(call work,mxu)/tile_m5.tcl && \
 	        $(top_orfs) do-yosys-canonicalize do-yosys do-1_synth && \
 	        cp $(call results,mxu)/1_2_yosys.v $(call work,mxu)/synth.v && \
@@ -69,8 +72,8 @@ mxu-finish: mxu-route
 # extracts the result again, and the tile's GDS is merged into the top's. The SRAM model has no GDS, and its cells
 # stay empty. The settings are part of the stage's key.
 ECO_SETTINGS := ECO_SETUP_MARGIN=12 ECO_HOLD_MARGIN=10 CORNERS="slow typical fast" \
-    TYPICAL_LIB_FILES="\$$(TC_NLDM_LIB_FILES) \$$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(call work,mxu_tile)/mxu_tile_typical.lib"
-mxu-eco: mxu-finish
+    TYPICAL_LIB_FILES="\$$(TC_NLDM_LIB_FILES) \$$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(TILE_VIEWS)/mxu_tile_typical.lib"
+mxu-eco: mxu-finish mxu_tile-finish
 	@STAGE_KEY='$(TOP_KEY) $(ECO_SETTINGS)' $(call stage,mxu,eco) $(call work,mxu)/final.gds \
 	    $(call work,mxu)/finish.stamp $(call config,mxu) $(TOP_SDC) flow/mxu/eco.tcl flow/mxu/eco_route.tcl \
 	    flow/mxu/eco_procs.tcl flow/mxu/clock_leaves.tcl flow/mxu/port_skew.tcl flow/mxu/route.tcl flow/mxu/rc.tcl \
