@@ -63,9 +63,11 @@ Activation link
 ---------------
 
 A step is four beats, beat 0 first. Beat ``b`` carries activations ``4b`` to ``4b+3`` of every tile, so activation
-``i = 16t + 4b + k`` of the step is in bits ``32t+8k+7:32t+8k`` of beat ``b``. Activations are unsigned. The link
-is independent of the weight link. ``act_ready`` follows the flow-control rule of the specification's activation
-fill section; a sender cannot rely on more than that it is eventually high again while the engine runs.
+``i = 16t + 4b + k`` of the step is in bits ``32t+8k+7:32t+8k`` of beat ``b``. Activations are unsigned. The link's
+handshake is independent of the weight link's, but steps from ``256p + 258`` on are accepted only after the weights
+of pass ``p`` have been sent, so a sender must never make those weights wait for such a step. ``act_ready`` follows
+the flow-control rule of the specification's activation fill section; a sender cannot rely on more than that it is
+eventually high again while the engine runs.
 
 Weight link
 -----------
@@ -111,8 +113,8 @@ Control registers
 
 The registers are 32 bits wide at word-aligned byte addresses. An access to an address of ``0x20`` or above gets
 ``SLVERR``; a read of it returns zero and a write changes nothing. Writes to read-only registers are ignored with
-``OKAY``. Address bits 1:0 are ignored. ``s_axi_wstrb`` selects the bytes written of ``CTRL`` and ``SCRATCH``, and
-bits 31:1 of ``CTRL`` are reserved: they read zero and writes to them are ignored. A ``COMMAND`` write acts when
+``OKAY``. Address bits 1:0 are ignored. ``s_axi_wstrb`` selects the bytes written of ``CTRL`` and ``SCRATCH``. Bits
+that the table does not name read zero, and writes to them are ignored. A ``COMMAND`` write acts when
 ``s_axi_wstrb[0]`` is set.
 
 ========= =========== ====== ======= ==========================================================================
@@ -136,12 +138,14 @@ offset    name        access reset   description
 * ``IDLE``: nothing issues in the current cycle, no step is anywhere between I0 and R4, no weight word between I0
   and W4, the plane counter is zero, and ``res_valid`` is low.
 * ``RING_EMPTY``: no step is stored. ``RING_FULL``: 256 steps are stored.
-* ``HALF0_FULL``, ``HALF1_FULL``: the half holds a complete pass that has not been loaded, or is being loaded.
+* ``HALF0_FULL``, ``HALF1_FULL``: the half is full, from the cycle after its last word is written until it is free
+  again, in the cycle after the bank read of the last word of its load.
 * ``LOADING``: a weight word is issued in this cycle (word 0 through the last word of a load).
 
-The counters are 32 bits and wrap. ``PASSES`` advances in the cycle in which the last word of a load is issued,
-``RESULTS`` in the cycle after each cycle in which a result leaves the port, and ``STARVED`` in each link-starved cycle as defined in
-the specification. A core reset clears them. A counter event in the ``clk`` cycle in which ``CLEAR`` acts is not counted.
+The counters are 32 bits and wrap, and a core reset clears them. ``PASSES`` advances in the cycle in which the last
+word of a load is issued, ``RESULTS`` in the cycle after each cycle in which a result leaves the port, and
+``STARVED`` in each link-starved cycle as defined in the specification. A counter that advances in cycle ``t`` holds
+its new value from cycle ``t+1``, and it does not advance in the ``clk`` cycle in which ``CLEAR`` acts.
 
 AXI4-Lite timing
 ----------------

@@ -170,8 +170,12 @@ cycle                     action
 ``y+1``                   the step is stored and can issue
 ========================= =======================================================================================
 
-A bank read happens only in stage I1 of a step, so a step stream with a mean width of about 3.5 or more keeps the
-ring filled from the link alone. Sparser passes rely on steps stored ahead of the issue loop.
+A beat in the input register moves to its slot in each cycle in which the assembly is not complete or is
+transferred, so beat 0 of the next step can enter slot 0 in cycle ``x``.
+
+A bank read happens only in stage I1 of a step, so a step stream with a mean width of about ``4 - COLUMNS / 32`` or
+more (3.5 at 16 columns) keeps the ring filled from the link alone. Sparser passes rely on steps stored ahead of the
+issue loop.
 
 Flow control
 ------------
@@ -186,8 +190,8 @@ Ring
 
 The activation banks form a ring of 256 steps. Word ``r`` of bank ``t`` holds lanes 0 to 15 of tile ``t`` for ring
 entry ``r``. The write pointer advances at each bank write and the read pointer at each issue. A step is stored
-from the cycle after its bank write until its issue. A ring entry is read in stage I1 of its step and may be written
-again from the cycle after that.
+from the cycle after its bank write through its issue cycle. A ring entry is read in stage I1 of its step and may be
+written again from the cycle after that.
 
 Width table
 -----------
@@ -256,8 +260,8 @@ Issue bubbles
 
 An *issue bubble* is a cycle in which the issue loop is idle (its plane counter is zero and it issues nothing)
 while the next step of the running pass is stored, its pass's load has ended, a result slot is free and the engine
-is enabled. The design has none. A *link-starved cycle* is an idle cycle of a running, enabled pass with a slot free
-in which no step is stored. The ``STARVED`` register counts those.
+is enabled. The design has none. A pass runs until its 256th step issues. A *link-starved cycle* is an idle cycle of
+a running, enabled pass with a slot free in which no step is stored. The ``STARVED`` register counts those.
 
 Clocks, resets and modes
 ========================
@@ -362,7 +366,10 @@ Transfers between the clocks when a reset arrives:
   synchronizer output itself never feeds a ``clk`` register, because its asynchronous assertion could leave such a
   register metastable.
 * A read of a core counter returns zero when it is captured from the second ``clk`` edge after ``rst_n`` falls to
-  the third ``clk`` edge after it rises.
+  the third ``clk`` edge after it rises. One captured at the first edge returns the count from before the reset. A
+  read of ``STATUS`` captured at the first or second edge returns levels that the reset has not yet cleared, and
+  one captured from the third edge after ``rst_n`` falls to the third edge after it rises returns ``IDLE`` and
+  ``RING_EMPTY`` alone (``0x03``).
 * A command whose pulse is set at the same ``aclk`` edge at which the control reset register captures the reset is
   dropped.
 
