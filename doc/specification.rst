@@ -376,8 +376,8 @@ Transfers between the clocks when a reset arrives:
 Modes
 -----
 
-``func`` is the functional mode (``test_mode = 0``, ``scan_en = 0``). ``shift`` is scan shift at 10 ns on both
-clocks (``test_mode = 1``, ``scan_en = 1``). A capture cycle between shifts has ``test_mode = 1`` and
+``func`` is the functional mode (``test_mode = 0``, ``scan_en = 0``). ``shift`` is scan test at 10 ns on both
+clocks (``test_mode = 1``), with ``scan_en`` high while the chains shift and low in each capture cycle. A capture cycle between shifts has ``test_mode = 1`` and
 ``scan_en = 0``, and the logic then behaves as in ``func`` apart from the bypassed reset synchronizers. Full scan replaces every flop but the reset synchronizers with an
 ``SDFH`` flop. Chains stay inside one clock domain and one level. Each tile has two chains (``scan_in[1:0]`` to
 ``scan_out[1:0]``), joined in the top to ``scan_in[2t+1:2t]`` and ``scan_out[2t+1:2t]`` for tile ``t``. The top's

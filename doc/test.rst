@@ -65,9 +65,10 @@ domains shift together. With ``scan_en`` high every clock gate is open and every
 decode that drives it changes the captured state. ``test_mode`` bypasses both reset synchronizers: each reset pin
 then acts on its logic directly, as an ordinary input, and the tester holds both high while it shifts.
 
-The shift mode's constraints time every port at 10 ns on both clocks, with 4.0 ns of input and output delay. In
-function, ``scan_en``, ``test_mode`` and ``scan_in`` are timed with 500 ps of input delay and ``scan_out`` is not
-timed, because the chip observes it in shift only.
+The shift mode's constraints time every port at 10 ns on both clocks, with 4.0 ns of input and output delay.
+``scan_en`` is one of them, so its fall before a capture cycle and its rise after it must reach every scan flop and
+every clock gate's test enable within the cycle. In function ``scan_en`` and ``test_mode`` are held low, so no path
+from them or from ``scan_in`` is timed, and ``scan_out`` is not timed, because the chip observes it in shift only.
 
 What is checked
 ===============
