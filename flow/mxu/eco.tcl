@@ -1,5 +1,5 @@
 # ECO on the routed top, on the finish stage's database and extraction (routed.odb, routed.spef under WORK_HOME).
-# One round repairs slew, setup and hold at every corner of CORNERS on the extracted wires and legalizes only new
+# With ECO_MODE = repair, one round repairs slew, setup and hold at every corner of CORNERS on the extracted wires and legalizes only new
 # and resized cells; the incremental global router, which runs around the repairs, gives the touched nets their
 # global routes. Every signal net then loses its wires and keeps its global route, and a routing session of its own
 # (flow/mxu/eco_route.tcl) routes the whole die again from those routes, as the route stage does. In top-r9, top-r10,
@@ -24,14 +24,34 @@ foreach corner $::env(CORNERS) {
 # has no estimate to renew (EST-0027): in top-r7 a net that repair_design split kept the extracted 18.9 fF of the
 # whole net, so the hold repair saw 18 ps of slack where the routed result had -27 ps. With placement as the source,
 # every net that a repair touches is estimated again, and every other net keeps its extracted parasitics.
-est::set_parasitics_src placement
 source flow/mxu/eco_procs.tcl
-source flow/mxu/clock_leaves.tcl
-source flow/mxu/port_skew.tcl
 set block [ord::get_db_block]
 source $::env(WORK_HOME)/tile_m5.tcl
 report_tile_abstract $block
 report_slack "routed"
+file delete -force $::env(RESULTS_DIR)/7_eco.odb $::env(RESULTS_DIR)/6_1_fill.odb
+
+# ECO_MODE = swap mends setup and hold by threshold-voltage swaps alone (flow/mxu/vt_swap.tcl), which change no
+# wire, and writes the final database for the report and the GDS directly. The cells keep their extracted wires.
+if {$::env(ECO_MODE) eq "swap"} {
+    source flow/mxu/vt_swap.tcl
+    swap_vt_for_setup $block $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) 3
+    swap_vt_for_hold $block $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) 3
+    swap_vt_for_setup $block $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) 1
+    report_slack "swapped"
+    report_check_types -max_slew -max_capacitance -violators -digits 1
+    if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+        utl::warn FLW 989 "the swaps leave timing misses; ECO_MODE = repair inserts cells and routes again"
+    }
+    restore_tile_obstruction $block $tile_m5_boxes
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    exit
+}
+
+est::set_parasitics_src placement
+source flow/mxu/clock_leaves.tcl
+source flow/mxu/port_skew.tcl
 
 remove_fillers
 source flow/mxu/route.tcl

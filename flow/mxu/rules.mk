@@ -67,19 +67,21 @@ mxu-finish: mxu-route
 	        cp $(call results,mxu)/6_final.spef $(call work,mxu)/routed.spef && \
 	        cp $(call results,mxu)/6_final.odb $(call work,mxu)/routed.odb'
 
-# The ECO (flow/mxu/eco.tcl) repairs the routed database on extracted parasitics, and its routing session
-# (flow/mxu/eco_route.tcl) routes it again from the global routes; the final report
+# The ECO (flow/mxu/eco.tcl) mends the routed database on extracted parasitics: by threshold-voltage swaps alone
+# (ECO_MODE = swap), which need no routing, or by a repair whose routing session (flow/mxu/eco_route.tcl) routes it
+# again from the global routes (ECO_MODE = repair). The final report
 # extracts the result again, and the tile's GDS is merged into the top's. The SRAM model has no GDS, and its cells
 # stay empty. The settings are part of the stage's key.
-ECO_SETTINGS := ECO_SETUP_MARGIN=12 ECO_HOLD_MARGIN=10 CORNERS="slow typical fast" \
+ECO_SETTINGS := ECO_MODE=swap ECO_SETUP_MARGIN=12 ECO_HOLD_MARGIN=10 CORNERS="slow typical fast" \
     TYPICAL_LIB_FILES="\$$(TC_NLDM_LIB_FILES) \$$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(TILE_VIEWS)/mxu_tile_typical.lib"
 mxu-eco: mxu-finish mxu_tile-finish
 	@STAGE_KEY='$(TOP_KEY) $(ECO_SETTINGS)' $(call stage,mxu,eco) $(call work,mxu)/final.gds \
 	    $(call work,mxu)/finish.stamp $(call config,mxu) $(TOP_SDC) flow/mxu/eco.tcl flow/mxu/eco_route.tcl \
-	    flow/mxu/eco_procs.tcl flow/mxu/clock_leaves.tcl flow/mxu/port_skew.tcl flow/mxu/route.tcl flow/mxu/rc.tcl \
+	    flow/mxu/vt_swap.tcl flow/mxu/eco_procs.tcl flow/mxu/clock_leaves.tcl flow/mxu/port_skew.tcl flow/mxu/route.tcl flow/mxu/rc.tcl \
 	    flow/mxu/final.tcl $(call work,mxu_tile)/finish.stamp -- \
 	    sh -c '$(top_orfs) run RUN_SCRIPT=flow/mxu/eco.tcl RUN_LOG_NAME_STEM=7_eco $(ECO_SETTINGS) && \
-	        $(top_orfs) run RUN_SCRIPT=flow/mxu/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route $(ECO_SETTINGS) && \
+	        { test ! -f $(call results,mxu)/7_eco.odb || \
+	            $(top_orfs) run RUN_SCRIPT=flow/mxu/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route $(ECO_SETTINGS); } && \
 	        $(top_orfs) do-6_final.sdc do-6_report do-gds && \
 	        cp $(call results,mxu)/6_final.odb $(call work,mxu)/final.odb && \
 	        cp $(call results,mxu)/6_final.gds $(call work,mxu)/final.gds'

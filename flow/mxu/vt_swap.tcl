@@ -1,0 +1,126 @@
+# Threshold-voltage swaps on a routed database. The kit's LVT and RVT cells share their footprint and pins and
+# differ only in the implant layers, so a swap leaves every wire as it is.
+
+proc vt_twin {master from to} {
+    if {![regsub "_ASAP7_75t_${from}\$" $master "_ASAP7_75t_${to}" twin]} {
+        return ""
+    }
+    if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+        return ""
+    }
+    return $twin
+}
+
+# registers and clock cells keep their flavor
+proc swappable {inst} {
+    set db_inst [sta::sta_to_db_inst $inst]
+    if {[[$db_inst getMaster] isSequential]} {
+        return 0
+    }
+    foreach term [$db_inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# instances on the data paths of the worst endpoints below the slack (ps), worst first
+proc path_instances {delay slack count} {
+    set found {}
+    set ends [find_timing_paths -path_delay $delay -group_path_count $count -endpoint_path_count 1 \
+        -slack_max $slack -sort_by_slack]
+    foreach end $ends {
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin is_port]} continue
+            set inst [get_cells -of_objects $pin]
+            if {![swappable $inst]} continue
+            dict set found [get_full_name $inst] $inst
+        }
+    }
+    unset ends
+    return [dict values $found]
+}
+
+# worst setup and hold slack through the instance's outputs, in ps
+proc output_slacks {inst} {
+    set setup 1e30
+    set hold 1e30
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+        set setup [expr {min($setup, [get_property $pin slack_max])}]
+        set hold [expr {min($hold, [get_property $pin slack_min])}]
+    }
+    return [list $setup $hold]
+}
+
+# worst setup and hold slack of the design, in ps
+proc worst_slacks {} {
+    return [list [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+
+proc report_swaps {id label pass tried names kept} {
+    utl::info FLW $id [format "%s, pass %d: %d of %d instances tried, %d swaps kept so far; setup %.1f ps, hold %.1f ps" \
+        $label $pass $tried [llength $names] $kept {*}[worst_slacks]]
+}
+
+# Setup: RVT cells on failing paths become LVT. A swap stays only if it gains setup through the cell and leaves its
+# hold above the margin, or no worse than it was.
+proc swap_vt_for_setup {block setup_margin hold_margin passes} {
+    set kept 0
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set names [path_instances max $setup_margin 1000]
+        set tried 0
+        foreach inst $names {
+            set master [get_property $inst ref_name]
+            set twin [vt_twin $master R L]
+            if {$twin eq ""} continue
+            incr tried
+            lassign [output_slacks $inst] setup hold
+            lassign [worst_slacks] was_setup was_hold
+            replace_cell $inst $twin
+            lassign [output_slacks $inst] new_setup new_hold
+            lassign [worst_slacks] worst_setup worst_hold
+            if {$new_setup <= $setup || $new_hold < min($hold, $hold_margin) || $worst_setup < $was_setup ||
+                $worst_hold < min($was_hold, $hold_margin)} {
+                replace_cell $inst $master
+            } else {
+                incr kept
+            }
+        }
+        report_swaps 990 "setup swaps" $pass $tried $names $kept
+        if {!$tried || [lindex [worst_slacks] 0] >= $setup_margin} break
+    }
+    return $kept
+}
+
+# Hold: LVT cells on failing paths become RVT. A swap stays only if it gains hold through the cell and leaves its
+# setup above the margin, or no worse than it was.
+proc swap_vt_for_hold {block setup_margin hold_margin passes} {
+    set kept 0
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set names [path_instances min $hold_margin 5000]
+        set tried 0
+        foreach inst $names {
+            set master [get_property $inst ref_name]
+            set twin [vt_twin $master L R]
+            if {$twin eq ""} continue
+            incr tried
+            lassign [output_slacks $inst] setup hold
+            lassign [worst_slacks] was_setup was_hold
+            replace_cell $inst $twin
+            lassign [output_slacks $inst] new_setup new_hold
+            lassign [worst_slacks] worst_setup worst_hold
+            if {$new_hold <= $hold || $new_setup < min($setup, $setup_margin) || $worst_hold < $was_hold ||
+                $worst_setup < min($was_setup, $setup_margin)} {
+                replace_cell $inst $master
+            } else {
+                incr kept
+            }
+        }
+        report_swaps 991 "hold swaps" $pass $tried $names $kept
+        if {!$tried || [lindex [worst_slacks] 1] >= $hold_margin} break
+    }
+    return $kept
+}
