@@ -38,9 +38,9 @@ if {$::env(ECO_MODE) eq "swap"} {
     swap_vt_for_setup $block $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) 3
     swap_vt_for_hold $block $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) 3
     swap_vt_for_setup $block $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) 1
-    report_slack "swapped"
+    utl::info FLW 960 [format "swapped: setup WNS %.1f ps; hold WNS %.1f ps" {*}[worst_slacks]]
     report_check_types -max_slew -max_capacitance -violators -digits 1
-    if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+    if {[lindex [worst_slacks] 0] < 0 || [lindex [worst_slacks] 1] < 0} {
         utl::warn FLW 989 "the swaps leave timing misses; ECO_MODE = repair inserts cells and routes again"
     }
     restore_tile_obstruction $block $tile_m5_boxes

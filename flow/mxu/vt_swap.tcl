@@ -55,9 +55,21 @@ proc output_slacks {inst} {
     return [list $setup $hold]
 }
 
-# worst setup and hold slack of the design, in ps
+# Worst setup and hold slack of the design, in ps, from the worst path of each group. After replace_cell the
+# worst slack that the timer keeps (sta::worst_slack_cmd) was seen to go stale: it read -839.8 ps where
+# report_checks found every setup path met.
 proc worst_slacks {} {
-    return [list [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+    set slacks {}
+    foreach delay {max min} {
+        set worst 1e30
+        set ends [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+        foreach end $ends {
+            set worst [expr {min($worst, [get_property $end slack])}]
+        }
+        unset ends
+        lappend slacks $worst
+    }
+    return $slacks
 }
 
 proc report_swaps {id label pass tried names kept} {
@@ -66,7 +78,8 @@ proc report_swaps {id label pass tried names kept} {
 }
 
 # Setup: RVT cells on failing paths become LVT. A swap stays only if it gains setup through the cell and leaves its
-# hold above the margin, or no worse than it was.
+# hold above the margin, or no worse than it was. The twins' input pins load their drivers alike, so the cell's own
+# outputs are judged.
 proc swap_vt_for_setup {block setup_margin hold_margin passes} {
     set kept 0
     for {set pass 1} {$pass <= $passes} {incr pass} {
@@ -78,12 +91,9 @@ proc swap_vt_for_setup {block setup_margin hold_margin passes} {
             if {$twin eq ""} continue
             incr tried
             lassign [output_slacks $inst] setup hold
-            lassign [worst_slacks] was_setup was_hold
             replace_cell $inst $twin
             lassign [output_slacks $inst] new_setup new_hold
-            lassign [worst_slacks] worst_setup worst_hold
-            if {$new_setup <= $setup || $new_hold < min($hold, $hold_margin) || $worst_setup < $was_setup ||
-                $worst_hold < min($was_hold, $hold_margin)} {
+            if {$new_setup <= $setup || $new_hold < min($hold, $hold_margin)} {
                 replace_cell $inst $master
             } else {
                 incr kept
@@ -108,12 +118,9 @@ proc swap_vt_for_hold {block setup_margin hold_margin passes} {
             if {$twin eq ""} continue
             incr tried
             lassign [output_slacks $inst] setup hold
-            lassign [worst_slacks] was_setup was_hold
             replace_cell $inst $twin
             lassign [output_slacks $inst] new_setup new_hold
-            lassign [worst_slacks] worst_setup worst_hold
-            if {$new_hold <= $hold || $new_setup < min($setup, $setup_margin) || $worst_hold < $was_hold ||
-                $worst_setup < min($was_setup, $setup_margin)} {
+            if {$new_hold <= $hold || $new_setup < min($setup, $setup_margin)} {
                 replace_cell $inst $master
             } else {
                 incr kept
