@@ -35,6 +35,7 @@ file delete -force $::env(RESULTS_DIR)/7_eco.odb $::env(RESULTS_DIR)/6_1_fill.od
 # wire, and writes the final database for the report and the GDS directly. The cells keep their extracted wires.
 if {$::env(ECO_MODE) eq "swap"} {
     source flow/mxu/vt_swap.tcl
+    set ::vt_clock_cells [clock_instances $block]
     swap_vt_for_setup $block $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) 3
     swap_vt_for_hold $block $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) 3
     swap_vt_for_setup $block $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) 1

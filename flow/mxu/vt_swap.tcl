@@ -11,19 +11,47 @@ proc vt_twin {master from to} {
     return $twin
 }
 
+# Cells of the clock networks, traced from the clock sources through everything but registers and macros. Not
+# every clock net is marked as one in the database: the clock stage's own buffer copies are not.
+proc clock_instances {block} {
+    set nets {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set bterm [$block findBTerm [get_full_name $source]]
+            if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+                lappend nets [$bterm getNet]
+            }
+        }
+    }
+    set found [dict create]
+    while {[llength $nets]} {
+        set net [lindex $nets end]
+        set nets [lrange $nets 0 end-1]
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} continue
+            if {[dict exists $found [$inst getName]]} continue
+            dict set found [$inst getName] 1
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend nets [$out getNet]
+                }
+            }
+        }
+    }
+    utl::info FLW 992 "[dict size $found] cells on the clock networks keep their flavor"
+    return $found
+}
+
 # registers and clock cells keep their flavor
 proc swappable {inst} {
     set db_inst [sta::sta_to_db_inst $inst]
     if {[[$db_inst getMaster] isSequential]} {
         return 0
     }
-    foreach term [$db_inst getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-            return 0
-        }
-    }
-    return 1
+    return [expr {![dict exists $::vt_clock_cells [$db_inst getName]]}]
 }
 
 # instances on the data paths of the worst endpoints below the slack (ps), worst first
