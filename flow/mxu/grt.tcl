@@ -13,14 +13,15 @@ repair_design_helper
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
 
-# Margins for the routed wires: in top-r15 and top-r16 the repair met setup to +1.7 ps and hold to -5.2 ps on
-# global-route parasitics, and the routed database read -7.6 ps on the result queue's sum sources and -21.5 ps of
-# hold on its entry words and the reduction tree's scan inputs. The hold repair keeps the setup margin too.
+# Setup aims 15 ps above zero: in top-r15 and top-r16 the repair met setup to +1.7 ps on global-route parasitics,
+# and the routed database read -7.6 ps on the result queue's sum sources. Hold keeps no margin: at 20 ps, 12,324
+# endpoints (most of them scan inputs) fell short, and the repair took about a minute for each 60 of them.
 set ::env(SETUP_SLACK_MARGIN) 15
-set ::env(HOLD_SLACK_MARGIN) 20
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing_helper -setup
+set ::env(SETUP_SLACK_MARGIN) 0
+set ::env(HOLD_SLACK_MARGIN) 0
 # The delay cells only for hold, since repair_design and setup repair would take them as weak buffers. HB4xp67
 # stays barred: in top-r8 three of them on partial-sum wires reached 320.9 ps of slew at SS. Each delay cell then
 # moves to its loads, so that a wire across a tile stays on the driver's net (flow/mxu/eco_procs.tcl).
