@@ -1,6 +1,6 @@
 # ECO on the routed top, on the finish stage's database and extraction (routed.odb, routed.spef under WORK_HOME).
-# With ECO_MODE = repair, one round repairs slew, setup and hold at every corner of CORNERS on the extracted wires and legalizes only new
-# and resized cells; the incremental global router, which runs around the repairs, gives the touched nets their
+# With ECO_MODE = repair, one round repairs slew, setup and hold at every corner of CORNERS on the extracted wires
+# and legalizes only new and resized cells; the incremental global router, which runs around the repairs, gives the touched nets their
 # global routes. Every signal net then loses its wires and keeps its global route, and a routing session of its own
 # (flow/mxu/eco_route.tcl) routes the whole die again from those routes, as the route stage does. In top-r9, top-r10,
 # top-r14 and top-r15 routing only the touched nets around the kept wires stopped on pins without access of untouched
@@ -33,21 +33,26 @@ file delete -force $::env(RESULTS_DIR)/7_eco.odb $::env(RESULTS_DIR)/6_1_fill.od
 
 # ECO_MODE = swap mends setup and hold by threshold-voltage swaps alone (flow/mxu/vt_swap.tcl), which change no
 # wire, and writes the final database for the report and the GDS directly. The cells keep their extracted wires.
-if {$::env(ECO_MODE) eq "swap"} {
-    source flow/mxu/vt_swap.tcl
+# ECO_MODE = swap_hold swaps too, and then gives any hold miss that is left delay cells, whose nets alone are routed
+# again around the kept wires.
+source flow/mxu/vt_swap.tcl
+if {$::env(ECO_MODE) in {swap swap_hold}} {
     set ::vt_clock_cells [clock_instances $block]
     swap_vt_for_setup $block $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) 3
     swap_vt_for_hold $block $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) 3
     swap_vt_for_setup $block $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) 1
-    utl::info FLW 960 [format "swapped: setup WNS %.1f ps; hold WNS %.1f ps" {*}[worst_slacks]]
+    lassign [worst_slacks] setup hold
+    utl::info FLW 960 [format "swapped: setup WNS %.1f ps; hold WNS %.1f ps" $setup $hold]
     report_check_types -max_slew -max_capacitance -violators -digits 1
-    if {[lindex [worst_slacks] 0] < 0 || [lindex [worst_slacks] 1] < 0} {
-        utl::warn FLW 989 "the swaps leave timing misses; ECO_MODE = repair inserts cells and routes again"
+    if {$::env(ECO_MODE) eq "swap" || $hold >= 0} {
+        if {$setup < 0 || $hold < 0} {
+            utl::warn FLW 989 "the swaps leave timing misses"
+        }
+        restore_tile_obstruction $block $tile_m5_boxes
+        orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+        orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+        exit
     }
-    restore_tile_obstruction $block $tile_m5_boxes
-    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-    orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-    exit
 }
 
 est::set_parasitics_src placement
@@ -62,41 +67,43 @@ set before [net_pins $block]
 set placed_before [placed_masters $block]
 global_route -start_incremental
 
-# Leaf buffers far from their registers, registers far from their clock buffer, and registers on port paths far
-# from the clock's mean arrival (flow/mxu/clock_leaves.tcl, flow/mxu/port_skew.tcl). In top-r7 80 register clock
-# pins were over the specification's 60 ps of clock slew at TT.
-foreach name [move_clock_leaves $block 10.0] {
-    dict unset placed_before $name
+if {$::env(ECO_MODE) eq "repair"} {
+    # Leaf buffers far from their registers, registers far from their clock buffer, and registers on port paths far
+    # from the clock's mean arrival (flow/mxu/clock_leaves.tcl, flow/mxu/port_skew.tcl). In top-r7 80 register clock
+    # pins were over the specification's 60 ps of clock slew at TT.
+    foreach name [move_clock_leaves $block 10.0] {
+        dict unset placed_before $name
+    }
+    join_far_registers $block 30.0
+    balance_port_registers $block clk slow 40.0 40.0
+
+    # Every input port meets a buffer first. In top-r4 one scan input went straight to its chain's first flop.
+    set port_buffers 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} continue
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set loads [$net getITerms]
+        if {![llength $loads]} continue
+        if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+        incr port_buffers
+        insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R \
+            -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
+    }
+    utl::info FLW 964 "$port_buffers input ports buffered"
+
+    # Slew first, with the delay cells barred: in top-r7 repair_design took HB1xp67 as a buffer on long nets. The
+    # constant test_mode is freed meanwhile, since a constant net shows no slew: in top-r8 a port buffer on it drove the
+    # reset synchronizer gates with 513 ps at SS.
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
+    set_case_analysis 0 [get_ports test_mode]
+
+    # Buffers are not removed, since removing one joins two nets whose global routes no longer meet at its pins. The
+    # setup repair also judges again, on the extracted wires, the delay cells that the clock stage's hold repair put on
+    # paths before routing (in top-r15 four on the aclk command pulse, where setup then missed by 72.1 ps at SS).
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 }
-join_far_registers $block 30.0
-balance_port_registers $block clk slow 40.0 40.0
-
-# Every input port meets a buffer first. In top-r4 one scan input went straight to its chain's first flop.
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT"} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    set loads [$net getITerms]
-    if {![llength $loads]} continue
-    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
-    incr port_buffers
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R \
-        -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
-}
-utl::info FLW 964 "$port_buffers input ports buffered"
-
-# Slew first, with the delay cells barred: in top-r7 repair_design took HB1xp67 as a buffer on long nets. The
-# constant test_mode is freed meanwhile, since a constant net shows no slew: in top-r8 a port buffer on it drove the
-# reset synchronizer gates with 513 ps at SS.
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-set_case_analysis 0 [get_ports test_mode]
-
-# Buffers are not removed, since removing one joins two nets whose global routes no longer meet at its pins. The
-# setup repair also judges again, on the extracted wires, the delay cells that the clock stage's hold repair put on
-# paths before routing (in top-r15 four on the aclk command pulse, where setup then missed by 72.1 ps at SS).
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 
 # HB4xp67 stays barred: in top-r8 three of them on partial-sum wires reached 320.9 ps of slew at SS.
 unset_dont_use $delay_cells
@@ -104,16 +111,18 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_bu
 set_dont_use $delay_cells
 move_hold_cells_to_loads $block $placed_before 5.0
 
-unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -cap_margin 10 -verbose
-size_up_slow_drivers $block 300.0
-set_case_analysis 0 [get_ports test_mode]
+if {$::env(ECO_MODE) eq "repair"} {
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
+    size_up_slow_drivers $block 300.0
+    set_case_analysis 0 [get_ports test_mode]
+}
 report_slack "repaired"
 
 # legalization, then a second repair if it cost slack
 legalize_new_cells $block $placed_before
 report_slack "legalized"
-if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+if {[lindex [worst_slacks] 0] < 0 || [lindex [worst_slacks] 1] < 0} {
     set kept [placed_masters $block]
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
     unset_dont_use $delay_cells
@@ -131,7 +140,8 @@ if {[info exists ::env(ECO_STOP_AFTER_PLACEMENT)]} {
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Every signal net with two pins or more needs a global route: a touched net that has none stops the stage, and an
-# untouched one keeps its wires (the count is logged). All others lose their wires.
+# untouched one keeps its wires (the count is logged). In the repair all others lose their wires; after the swaps
+# only the touched ones do.
 set touched 0
 set cleared 0
 set kept_wires {}
@@ -141,6 +151,7 @@ dict for {name pins} [net_pins $block] {
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
     set changed [expr {!([dict exists $before $name] && [dict get $before $name] eq $pins)}]
     incr touched $changed
+    if {$::env(ECO_MODE) ne "repair" && !$changed} continue
     if {![llength [$net getGuides]]} {
         if {$changed} {
             lappend unguided $name
