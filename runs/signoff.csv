@@ -22,11 +22,11 @@ mxu_tile,cell_area_um2,3178.6
 mxu_tile,core_area_um2,4999.66
 mxu_tile,die_area_um2,5303.85
 mxu_tile,excepted_endpoints,0
-mxu_tile,exceptions,2
+mxu_tile,exceptions,1
 mxu_tile,hold_slack_ns,0.008404
 mxu_tile,period_ns,1
 mxu_tile,power_mw,7.41796
 mxu_tile,setup_slack_ns,0.065143
 mxu_tile,synth_cells,16967
-mxu_tile,timed_endpoints,14156
+mxu_tile,timed_endpoints,17544
 mxu_tile,wire_length_um,83560.8
