@@ -105,7 +105,11 @@ if {$::env(ECO_MODE) eq "repair"} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 }
 
-# HB4xp67 stays barred: in top-r8 three of them on partial-sum wires reached 320.9 ps of slew at SS.
+# HB4xp67 stays barred: in top-r8 three of them on partial-sum wires reached 320.9 ps of slew at SS. After the
+# swaps the delay cells aim at a margin of their own (ECO_HOLD_CELL_MARGIN), which keeps their nets few.
+if {$::env(ECO_MODE) ne "repair"} {
+    set ::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_CELL_MARGIN)
+}
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 2 -verbose
 set_dont_use $delay_cells

@@ -67,12 +67,14 @@ mxu-finish: mxu-route
 	        cp $(call results,mxu)/6_final.spef $(call work,mxu)/routed.spef && \
 	        cp $(call results,mxu)/6_final.odb $(call work,mxu)/routed.odb'
 
-# The ECO (flow/mxu/eco.tcl) mends the routed database on extracted parasitics: by threshold-voltage swaps alone
-# (ECO_MODE = swap), which need no routing, or by a repair whose routing session (flow/mxu/eco_route.tcl) routes it
-# again from the global routes (ECO_MODE = repair). The final report
+# The ECO (flow/mxu/eco.tcl) mends the routed database on extracted parasitics: by threshold-voltage swaps, which
+# need no routing, with delay cells for any hold miss that is left, whose nets its routing session
+# (flow/mxu/eco_route.tcl) routes (ECO_MODE = swap_hold), or by a repair whose routing session routes every net again
+# from the global routes (ECO_MODE = repair, as in top-r16). The final report
 # extracts the result again, and the tile's GDS is merged into the top's. The SRAM model has no GDS, and its cells
 # stay empty. The settings are part of the stage's key.
-ECO_SETTINGS := ECO_MODE=swap ECO_SETUP_MARGIN=12 ECO_HOLD_MARGIN=10 CORNERS="slow typical fast" \
+ECO_SETTINGS := ECO_MODE=swap_hold ECO_SETUP_MARGIN=12 ECO_HOLD_MARGIN=10 ECO_HOLD_CELL_MARGIN=4 \
+    CORNERS="slow typical fast" \
     TYPICAL_LIB_FILES="\$$(TC_NLDM_LIB_FILES) \$$(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(TILE_VIEWS)/mxu_tile_typical.lib"
 mxu-eco: mxu-finish mxu_tile-finish
 	@STAGE_KEY='$(TOP_KEY) $(ECO_SETTINGS)' $(call stage,mxu,eco) $(call work,mxu)/final.gds \
