@@ -9,7 +9,13 @@
 # top-r13. This session writes 7_eco.odb and the SDC for the routing session; the final report extracts the result.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(WORK_HOME)/routed.odb
+# The session after the swaps (ECO_INPUT) starts from their database.
+set swapping [expr {$::env(ECO_MODE) in {swap swap_hold} && ![info exists ::env(ECO_INPUT)]}]
+if {[info exists ::env(ECO_INPUT)]} {
+    read_db $::env(ECO_INPUT)
+} else {
+    read_db $::env(WORK_HOME)/routed.odb
+}
 # A database carries no dont-use list. Without it the hold repair of top-r9 used 152 HB4xp67 cells.
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
@@ -29,14 +35,17 @@ set block [ord::get_db_block]
 source $::env(WORK_HOME)/tile_m5.tcl
 report_tile_abstract $block
 report_slack "routed"
-file delete -force $::env(RESULTS_DIR)/7_eco.odb $::env(RESULTS_DIR)/6_1_fill.odb
+if {![info exists ::env(ECO_INPUT)]} {
+    file delete -force $::env(RESULTS_DIR)/7_eco.odb $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/7_swapped.odb
+}
 
 # ECO_MODE = swap mends setup and hold by threshold-voltage swaps alone (flow/mxu/vt_swap.tcl), which change no
 # wire, and writes the final database for the report and the GDS directly. The cells keep their extracted wires.
 # ECO_MODE = swap_hold swaps too, and then gives any hold miss that is left delay cells, whose nets alone are routed
-# again around the kept wires.
+# again around the kept wires. The cells are placed in a session of its own, on the swapped database (7_swapped.odb),
+# since the resizer stopped on the parasitics' state (EST-0104) after replace_cell in the same session.
 source flow/mxu/vt_swap.tcl
-if {$::env(ECO_MODE) in {swap swap_hold}} {
+if {$swapping} {
     set ::vt_clock_cells [clock_instances $block]
     swap_vt_for_setup $block $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) 3
     swap_vt_for_hold $block $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN) 3
@@ -44,15 +53,17 @@ if {$::env(ECO_MODE) in {swap swap_hold}} {
     lassign [worst_slacks] setup hold
     utl::info FLW 960 [format "swapped: setup WNS %.1f ps; hold WNS %.1f ps" $setup $hold]
     report_check_types -max_slew -max_capacitance -violators -digits 1
-    if {$::env(ECO_MODE) eq "swap" || $hold >= 0} {
-        if {$setup < 0 || $hold < 0} {
-            utl::warn FLW 989 "the swaps leave timing misses"
-        }
-        restore_tile_obstruction $block $tile_m5_boxes
-        orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-        orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    if {$::env(ECO_MODE) eq "swap_hold" && $hold < 0} {
+        orfs_write_db $::env(RESULTS_DIR)/7_swapped.odb
         exit
     }
+    if {$setup < 0 || $hold < 0} {
+        utl::warn FLW 989 "the swaps leave timing misses"
+    }
+    restore_tile_obstruction $block $tile_m5_boxes
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    exit
 }
 
 est::set_parasitics_src placement

@@ -82,6 +82,9 @@ mxu-eco: mxu-finish mxu_tile-finish
 	    flow/mxu/vt_swap.tcl flow/mxu/eco_procs.tcl flow/mxu/clock_leaves.tcl flow/mxu/port_skew.tcl flow/mxu/route.tcl flow/mxu/rc.tcl \
 	    flow/mxu/final.tcl $(call work,mxu_tile)/finish.stamp -- \
 	    sh -c '$(top_orfs) run RUN_SCRIPT=flow/mxu/eco.tcl RUN_LOG_NAME_STEM=7_eco $(ECO_SETTINGS) && \
+	        { test ! -f $(call results,mxu)/7_swapped.odb || \
+	            $(top_orfs) run RUN_SCRIPT=flow/mxu/eco.tcl RUN_LOG_NAME_STEM=7_eco_cells $(ECO_SETTINGS) \
+	                ECO_INPUT=$(call results,mxu)/7_swapped.odb; } && \
 	        { test ! -f $(call results,mxu)/7_eco.odb || \
 	            $(top_orfs) run RUN_SCRIPT=flow/mxu/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route $(ECO_SETTINGS); } && \
 	        $(top_orfs) do-6_final.sdc do-6_report do-gds && \
