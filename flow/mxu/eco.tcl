@@ -41,8 +41,8 @@ if {![info exists ::env(ECO_INPUT)]} {
 
 # ECO_MODE = swap mends setup and hold by threshold-voltage swaps alone (flow/mxu/vt_swap.tcl), which change no
 # wire, and writes the final database for the report and the GDS directly. The cells keep their extracted wires.
-# ECO_MODE = swap_hold swaps too, and then gives any hold miss that is left delay cells, whose nets alone are routed
-# again around the kept wires. The cells are placed in a session of its own, on the swapped database (7_swapped.odb),
+# ECO_MODE = swap_hold swaps too, and then gives any hold miss that is left delay cells, and the routing session
+# routes every signal net again, as after the repair. The cells are placed in a session of its own, on the swapped database (7_swapped.odb),
 # since the resizer stopped on the parasitics' state (EST-0104) after replace_cell in the same session.
 source flow/mxu/vt_swap.tcl
 if {$swapping} {
@@ -155,8 +155,8 @@ if {[info exists ::env(ECO_STOP_AFTER_PLACEMENT)]} {
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Every signal net with two pins or more needs a global route: a touched net that has none stops the stage, and an
-# untouched one keeps its wires (the count is logged). In the repair all others lose their wires; after the swaps
-# only the touched ones do.
+# untouched one keeps its wires (the count is logged). All others lose their wires. In top-r17 routing only the 795
+# nets that the delay cells touched stopped twice in 20 minutes on register pins without access near kept wires.
 set touched 0
 set cleared 0
 set kept_wires {}
@@ -166,7 +166,6 @@ dict for {name pins} [net_pins $block] {
     if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
     set changed [expr {!([dict exists $before $name] && [dict get $before $name] eq $pins)}]
     incr touched $changed
-    if {$::env(ECO_MODE) ne "repair" && !$changed} continue
     if {![llength [$net getGuides]]} {
         if {$changed} {
             lappend unguided $name

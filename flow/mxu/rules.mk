@@ -68,9 +68,9 @@ mxu-finish: mxu-route
 	        cp $(call results,mxu)/6_final.odb $(call work,mxu)/routed.odb'
 
 # The ECO (flow/mxu/eco.tcl) mends the routed database on extracted parasitics: by threshold-voltage swaps, which
-# need no routing, with delay cells for any hold miss that is left, whose nets its routing session
-# (flow/mxu/eco_route.tcl) routes (ECO_MODE = swap_hold), or by a repair whose routing session routes every net again
-# from the global routes (ECO_MODE = repair, as in top-r16). The final report
+# need no routing, with delay cells for any hold miss that is left (ECO_MODE = swap_hold), or by a repair round
+# (ECO_MODE = repair, as in top-r16). After cells are placed, a routing session (flow/mxu/eco_route.tcl) routes every
+# signal net again from the global routes. The final report
 # extracts the result again, and the tile's GDS is merged into the top's. The SRAM model has no GDS, and its cells
 # stay empty. The settings are part of the stage's key.
 ECO_SETTINGS := ECO_MODE=swap_hold ECO_SETUP_MARGIN=12 ECO_HOLD_MARGIN=10 ECO_HOLD_CELL_MARGIN=4 \
