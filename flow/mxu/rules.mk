@@ -14,8 +14,8 @@ TOP_REPORTS := flow/common/report.tcl flow/mxu/report.tcl flow/mxu/picture.py
 top_orfs = $(call orfs,mxu) $(TOP_VIEWS) NUM_CORES=$(TOP_CORES)
 top_stage = STAGE_KEY='$(TOP_KEY)' $(call stage,mxu,$(1))
 
-.PHONY: top mxu-synth mxu-floorplan mxu-place mxu-cts mxu-route mxu-finish mxu-eco clean-mxu
-top: mxu-eco
+.PHONY: top mxu-synth mxu-floorplan mxu-place mxu-cts mxu-route mxu-finish mxu-eco mxu-eco-final clean-mxu
+top: mxu-eco-final
 
 mxu-synth:
 	@$(call top_stage,synth) $(call results,mxu)/1_synth.odb \
@@ -87,6 +87,22 @@ mxu-eco: mxu-finish mxu_tile-finish
 	                ECO_INPUT=$(call results,mxu)/7_swapped.odb; } && \
 	        { test ! -f $(call results,mxu)/7_eco.odb || \
 	            $(top_orfs) run RUN_SCRIPT=flow/mxu/eco_route.tcl RUN_LOG_NAME_STEM=7_eco_route $(ECO_SETTINGS); } && \
+	        $(top_orfs) do-6_final.sdc do-6_report do-gds && \
+	        cp $(call results,mxu)/6_final.odb $(call work,mxu)/final.odb && \
+	        cp $(call results,mxu)/6_final.gds $(call work,mxu)/final.gds'
+
+# The ECO's last round (flow/mxu/eco_final.tcl) swaps cells on the rerouted database and its extraction, which the
+# ECO stage leaves as 6_final.odb and 6_final.spef. Both are kept under the ECO stage's key, so that the round
+# always starts from the ECO's result.
+mxu-eco-final: mxu-eco
+	@STAGE_KEY='$(TOP_KEY) $(ECO_SETTINGS)' $(call stage,mxu,eco_final) $(call work,mxu)/final.gds \
+	    $(call work,mxu)/eco.stamp $(call config,mxu) $(TOP_SDC) flow/mxu/eco_final.tcl flow/mxu/vt_swap.tcl \
+	    flow/mxu/eco_procs.tcl flow/mxu/rc.tcl flow/mxu/final.tcl -- \
+	    sh -c 'key=$$(cut -c1-16 $(call work,mxu)/eco.stamp) && rerouted=$(call work,mxu)/rerouted_$$key && \
+	        { test -f $$rerouted.odb || { cp $(call results,mxu)/6_final.odb $$rerouted.odb && \
+	            cp $(call results,mxu)/6_final.spef $$rerouted.spef; }; } && \
+	        $(top_orfs) run RUN_SCRIPT=flow/mxu/eco_final.tcl RUN_LOG_NAME_STEM=7_eco_final $(ECO_SETTINGS) \
+	            ECO_FINAL_DB=$$rerouted.odb ECO_FINAL_SPEF=$$rerouted.spef && \
 	        $(top_orfs) do-6_final.sdc do-6_report do-gds && \
 	        cp $(call results,mxu)/6_final.odb $(call work,mxu)/final.odb && \
 	        cp $(call results,mxu)/6_final.gds $(call work,mxu)/final.gds'
