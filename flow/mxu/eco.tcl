@@ -41,9 +41,10 @@ if {![info exists ::env(ECO_INPUT)]} {
 
 # ECO_MODE = swap mends setup and hold by threshold-voltage swaps alone (flow/mxu/vt_swap.tcl), which change no
 # wire, and writes the final database for the report and the GDS directly. The cells keep their extracted wires.
-# ECO_MODE = swap_hold swaps too, and then gives any hold miss that is left delay cells, and the routing session
-# routes every signal net again, as after the repair. The cells are placed in a session of its own, on the swapped database (7_swapped.odb),
-# since the resizer stopped on the parasitics' state (EST-0104) after replace_cell in the same session.
+# ECO_MODE = swap_hold swaps too, and then mends the clock leaves, the port registers, slew and the hold misses that
+# are left, as the repair does, and the routing session routes every signal net again. Those cells are placed in a
+# session of its own, on the swapped database (7_swapped.odb), since the resizer stopped on the parasitics' state
+# (EST-0104) after replace_cell in the same session.
 source flow/mxu/vt_swap.tcl
 if {$swapping} {
     set ::vt_clock_cells [clock_instances $block]
@@ -53,7 +54,7 @@ if {$swapping} {
     lassign [worst_slacks] setup hold
     utl::info FLW 960 [format "swapped: setup WNS %.1f ps; hold WNS %.1f ps" $setup $hold]
     report_check_types -max_slew -max_capacitance -violators -digits 1
-    if {$::env(ECO_MODE) eq "swap_hold" && $hold < 0} {
+    if {$::env(ECO_MODE) eq "swap_hold"} {
         orfs_write_db $::env(RESULTS_DIR)/7_swapped.odb
         exit
     }
@@ -78,43 +79,43 @@ set before [net_pins $block]
 set placed_before [placed_masters $block]
 global_route -start_incremental
 
-if {$::env(ECO_MODE) eq "repair"} {
-    # Leaf buffers far from their registers, registers far from their clock buffer, and registers on port paths far
-    # from the clock's mean arrival (flow/mxu/clock_leaves.tcl, flow/mxu/port_skew.tcl). In top-r7 80 register clock
-    # pins were over the specification's 60 ps of clock slew at TT.
-    foreach name [move_clock_leaves $block 10.0] {
-        dict unset placed_before $name
-    }
-    join_far_registers $block 30.0
-    balance_port_registers $block clk slow 40.0 40.0
-
-    # Every input port meets a buffer first. In top-r4 one scan input went straight to its chain's first flop.
-    set port_buffers 0
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getIoType] ne "INPUT"} continue
-        set net [$bterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-        set loads [$net getITerms]
-        if {![llength $loads]} continue
-        if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
-        incr port_buffers
-        insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R \
-            -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
-    }
-    utl::info FLW 964 "$port_buffers input ports buffered"
-
-    # Slew first, with the delay cells barred: in top-r7 repair_design took HB1xp67 as a buffer on long nets. The
-    # constant test_mode is freed meanwhile, since a constant net shows no slew: in top-r8 a port buffer on it drove the
-    # reset synchronizer gates with 513 ps at SS.
-    unset_case_analysis [get_ports test_mode]
-    repair_design -slew_margin 10 -cap_margin 10 -verbose
-    set_case_analysis 0 [get_ports test_mode]
-
-    # Buffers are not removed, since removing one joins two nets whose global routes no longer meet at its pins. The
-    # setup repair also judges again, on the extracted wires, the delay cells that the clock stage's hold repair put on
-    # paths before routing (in top-r15 four on the aclk command pulse, where setup then missed by 72.1 ps at SS).
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+# Leaf buffers far from their registers, registers far from their clock buffer, and registers on port paths far
+# from the clock's mean arrival (flow/mxu/clock_leaves.tcl, flow/mxu/port_skew.tcl), in both modes. In top-r7 80
+# register clock pins were over the specification's 60 ps of clock slew at TT; in top-r17, whose ECO left these steps
+# to the repair, 8 were, and 3 port registers lay over 50 ps from the mean arrival.
+foreach name [move_clock_leaves $block 10.0] {
+    dict unset placed_before $name
 }
+join_far_registers $block 30.0
+balance_port_registers $block clk slow 40.0 40.0
+
+# Every input port meets a buffer first. In top-r4 one scan input went straight to its chain's first flop.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set loads [$net getITerms]
+    if {![llength $loads]} continue
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    incr port_buffers
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R \
+        -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
+}
+utl::info FLW 964 "$port_buffers input ports buffered"
+
+# Slew first, with the delay cells barred: in top-r7 repair_design took HB1xp67 as a buffer on long nets. The
+# constant test_mode is freed meanwhile, since a constant net shows no slew: in top-r8 a port buffer on it drove the
+# reset synchronizer gates with 513 ps at SS.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+set_case_analysis 0 [get_ports test_mode]
+
+# Buffers are not removed, since removing one joins two nets whose global routes no longer meet at its pins. The
+# setup repair also judges again, on the extracted wires, the delay cells that the clock stage's hold repair put on
+# paths before routing (in top-r15 four on the aclk command pulse, where setup then missed by 72.1 ps at SS).
+# After the swaps it mends only what the steps above cost.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 
 # HB4xp67 stays barred: in top-r8 three of them on partial-sum wires reached 320.9 ps of slew at SS. After the
 # swaps the delay cells aim at a margin of their own (ECO_HOLD_CELL_MARGIN), which keeps their nets few.
@@ -126,12 +127,10 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -max_bu
 set_dont_use $delay_cells
 move_hold_cells_to_loads $block $placed_before 5.0
 
-if {$::env(ECO_MODE) eq "repair"} {
-    unset_case_analysis [get_ports test_mode]
-    repair_design -slew_margin 10 -cap_margin 10 -verbose
-    size_up_slow_drivers $block 300.0
-    set_case_analysis 0 [get_ports test_mode]
-}
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+size_up_slow_drivers $block 300.0
+set_case_analysis 0 [get_ports test_mode]
 report_slack "repaired"
 
 # legalization, then a second repair if it cost slack

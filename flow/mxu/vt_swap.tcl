@@ -83,6 +83,15 @@ proc output_slacks {inst} {
     return [list $setup $hold]
 }
 
+# worst slew at the instance's outputs, in ps
+proc output_slew {inst} {
+    set slew 0.0
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+    return $slew
+}
+
 # Worst setup and hold slack of the design, in ps, from the worst path of each group. After replace_cell the
 # worst slack that the timer keeps (sta::worst_slack_cmd) was seen to go stale: it read -839.8 ps where
 # report_checks found every setup path met.
@@ -133,8 +142,9 @@ proc swap_vt_for_setup {block setup_margin hold_margin passes} {
     return $kept
 }
 
-# Hold: LVT cells on failing paths become RVT. A swap stays only if it gains hold through the cell and leaves its
-# setup above the margin, or no worse than it was.
+# Hold: LVT cells on failing paths become RVT. A swap stays only if it gains hold through the cell, leaves its setup
+# above the margin, or no worse than it was, and keeps its output slew under 280 ps, or no worse. The kit's limit is
+# 320 ps at SS, and in top-r17 the swaps without this bound left 148 pins over it.
 proc swap_vt_for_hold {block setup_margin hold_margin passes} {
     set kept 0
     for {set pass 1} {$pass <= $passes} {incr pass} {
@@ -146,9 +156,11 @@ proc swap_vt_for_hold {block setup_margin hold_margin passes} {
             if {$twin eq ""} continue
             incr tried
             lassign [output_slacks $inst] setup hold
+            set slew [output_slew $inst]
             replace_cell $inst $twin
             lassign [output_slacks $inst] new_setup new_hold
-            if {$new_hold <= $hold || $new_setup < min($setup, $setup_margin)} {
+            if {$new_hold <= $hold || $new_setup < min($setup, $setup_margin) ||
+                [output_slew $inst] > max($slew, 280.0)} {
                 replace_cell $inst $master
             } else {
                 incr kept

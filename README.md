@@ -16,38 +16,48 @@ the ports and registers in [the interface specification](doc/interface.rst), and
 
 ## Status
 
-Both levels have passed their whole sign-off runs, on the flow and RTL of their own commits. `mxu_tile`: SIGNOFF
-PASS, run tile-r4. `mxu`: SIGNOFF PASS in run top-r13 (runs/top-r13.rst) of commit c379fcc, 29 checks passing,
-with setup +2.06 ps and hold +3.02 ps over both modes and all corners and a static drop of VSS 1.93% and VDD 1.75%
-against 2%; its figures are recorded in runs/signoff.csv. That database came from three ECO rounds on the routed
-top, one of them with a database copied by hand.
+`mxu_tile`: SIGNOFF PASS in run tile-r7 (runs/tile-r7.rst), 28 checks passing, setup +65.1 ps and hold +8.4 ps,
+with the shift mode timing `scan_en` as an input (+2,831.0 ps setup at SS, +27.3 ps hold at FF from it). `mxu`: SIGNOFF FAIL in run top-r17 (runs/top-r17.rst), rebuilt from an empty `build/` on the current flow, with two
+checks failing and their rows in signoff/pending. Timing passes in both modes at every corner, with setup +18.5 ps
+at SS and hold +1.6 ps at FF, and `scan_en` in shift has +2,950.8 ps of setup at SS and +29.7 ps of hold at FF.
+`electrical` fails on slew (148 pins over the kit's 320 ps at SS, worst 523 ps on the constant `test_mode` net), and
+`clocks` on 8 register clock pins over 60 ps at TT (worst 85.1 ps) and 3 port registers up to 51.3 ps from the mean
+clock arrival against 50 ps. The ECO's swap mode had left the slew repair and the clock leaf and port register moves
+to its repair round. They now run in both modes, which has not yet been run. The last SIGNOFF PASS of the top is
+top-r13 (commit c379fcc), under the older shift constraints.
 
-Since top-r13 the top's flow and RTL have changed, and the current commit has not yet been built to GDS and signed
-off:
-- The three ECO rounds are one scripted stage (`flow/mxu/eco.tcl`): one round of repair on extracted parasitics,
-  then a routing session (`flow/mxu/eco_route.tcl`) that routes every signal net again from its global route, with
-  the shared procedures in `flow/mxu/eco_procs.tcl`.
+The shift constraints of both levels leave `scan_en` free, so sign-off times its fall before each capture cycle and
+its rise after it to every scan flop's select and every clock gate's test enable, under the shift input budget (4.0
+ns at the top, 6.0 ns at the tile). Function holds it low by case analysis. Before tile-r7 and top-r17 both modes
+held it constant, so no sign-off run timed it.
+
+Since top-r13, the last whole sign-off of the top under the older shift constraints (commit c379fcc, setup +2.06 ps,
+hold +3.02 ps), the top's flow and RTL have changed:
+- The top is built on the tile's committed views, which sign-off holds to the rebuilt tile's, so it need not wait
+  for the tile.
+- The ECO is a scripted stage (`flow/mxu/eco.tcl`) and a last round of its own (`flow/mxu/eco_final.tcl`). It
+  swaps cells between LVT and RVT on the extracted wires, which changes no wire, then in a session of its own moves
+  clock leaves and port registers, mends slew and gives the hold misses that are left delay cells, and a routing
+  session (`flow/mxu/eco_route.tcl`) routes every signal net again from its global route. The last round swaps
+  again on the rerouted database, registers included. The shared procedures are in `flow/mxu/eco_procs.tcl` and
+  `flow/mxu/vt_swap.tcl`. The repair round of top-r16 stays as `ECO_MODE = repair` (commit 77363b5 ran it).
+  top-r17 ran the swap mode without the clock, port register and slew steps (commit 34fcf34).
+- The repair after global routing aims at 15 ps of setup.
 - The via stacks from the rails to the tiles' halo straps are built with the grid, clear of every macro and macro
   pin track by rule (`flow/mxu/supply.tcl`).
 - Every routing session sees the tile's routing abstract (no M5 obstruction on the master) and logs it.
 - The clock stage gives far clock pins a copy of their buffer and moves hold delay cells to their loads.
 - The result queue's read pointer is one-hot and held in 16 copies (specification, RTL freeze).
 
-Two rebuilds of both levels from an empty `build/` (`make signoff` in a clean clone) have been started, and neither
-has yet reached the top's final database. In both the tile repeated tile-r4 byte for byte (the same views) and
-passed its whole sign-off run again (runs/tile-r5.rst, runs/tile-r6.rst). The top was placed at +46.0 ps, routed with
-no overflow and no violation, and read -72.1 ps setup and -21.5 ps hold on its own extraction (runs/top-r15.rst,
-runs/top-r16.rst). The worst class is the command pulse from `aclk` into the core counters. Its `clk` receivers are
+The worst routed class is still the command pulse from `aclk` into the core counters. Its `clk` receivers are
 clocked about 150 ps after the `aclk` registers, which the clock stage balances to the mean of all `clk` registers,
-so the hold repair pads the pulse with delay cells that then cost setup at SS. In top-r15 the ECO's routing of the
-touched nets around kept wires held at 4 markers for hours; the ECO stage now routes every net again from its global
-route in a session of its own. In top-r16 its repair round reached +15.1 ps setup and +3.8 ps hold on the extracted
-wires, and its routing was running when these lines were written. On the machine of top-r16 the route stage alone took 2 h 36 min at 12 threads, and the
-rebuild took 4 h 13 min to the routed top, before the ECO, the views and sign-off. `make signoff` has not been seen to pass.
+so the hold repair pads the pulse with delay cells that then cost setup at SS (runs/top-r16.rst). In top-r17 the
+routed top read -144.9 ps there, and the swaps of the pulse's delay cells and gates to LVT met it. A rebuild to the
+views took about 3 h 45 min of stage time on this machine, and the top's sign-off run about 45 minutes at 12 cores.
 
-Open, in [signoff/pending](signoff/pending):
-- The clock slew at the clock-gate CLK pins (`make check-clock-gate-slew`), which sign-off's clock check does not
-  judge: on top-r13, 5 of 78 pins are over 60 ps at TT, worst 185.6 ps. The clock stage's fix is in top-r14.
+Open, in [signoff/pending](signoff/pending): the two checks of top-r17 above. The clock slew at the clock-gate CLK
+pins, which sign-off's clock check does not judge, passes on top-r17 (`make check-clock-gate-slew`: 78 pins at most
+35.09 ps at TT, against 185.6 ps on top-r13).
 
 Flat timing across the hierarchy (`make check-flat`) passes on top-r13 now that it takes the port reference as
 sign-off does: setup +2.06 ps at SS and hold +1.76 ps at FF. The combined static drop of both levels
@@ -63,21 +73,21 @@ upper half, is refuted by the counter's unit proof (`make check-formal`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | tile +65.1 ps signed off; top +2.06 ps signed off (flat timing +2.06 ps) | tile-r4, top-r13 |
-| hold at FF, 10 ps uncertainty | hold slack >= 0 | tile +8.4 ps signed off; top +3.02 ps signed off (flat timing +1.76 ps) | tile-r4, top-r13 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | tile +65.1 ps signed off; top +18.5 ps in sign-off's timing, not signed off (two other checks fail); last signed off +2.06 ps (flat timing +2.06 ps) | tile-r7, top-r17, top-r13 |
+| hold at FF, 10 ps uncertainty | hold slack >= 0 | tile +8.4 ps signed off; top +1.6 ps in sign-off's timing, not signed off; last signed off +3.02 ps (flat timing +1.76 ps) | tile-r7, top-r17, top-r13 |
 | `aclk` 500 MHz, synchronous | setup slack >= 0 | top: worst `aclk` endpoint +100 ps with the flow's extracted parasitics | top-r4 |
-| modes `func` and `shift` (100 MHz) | both timed | both pass sign-off at both levels | tile-r4, top-r13 |
+| modes `func` and `shift` (100 MHz) | both timed | both pass sign-off's timing at both levels, with `scan_en` timed in `shift`: tile +2,831.0 ps setup at SS and +27.3 ps hold at FF (6.0 ns of input delay), top +2,950.8 ps and +29.7 ps (4.0 ns) | tile-r7, top-r17 |
 | link, result and AXI port budgets | 400, 450 and 1000 ps | held by the constraints; top early sign-off passes | CI |
 | reduction latency | <= 5 cycles | 4 register stages | `scripts/reduction_stages.py` |
 | issue bubbles | 0 | 0 (workload run, 4,797 cycles) | bench |
 | tile utilization | 58% | 64.1% after the clock tree and hold repair (57.8% placed) | tile-r4 |
 | channels between partitions | <= 12 um | 9.94 and 10.06 um | top-r2, `scripts/check_floorplan.py` |
 | outline | about 5:1 | 739.6 x 142.6 um (5.2:1) | top-r3 |
-| SLVT share | <= 25% at each level | tile 19.7%, top 0% | tile-r4, top-r3 |
+| SLVT share | <= 25% at each level | tile 19.7%, top 0% | tile-r4, top-r17 |
 | static IR drop | 3% per rail: 1.0% tile, 2.0% top | tile 0.88%; top VDD 1.75%, VSS 1.93% in sign-off (top-r8: VSS 2.49%); both levels together VDD 2.63%, VSS 2.44% | tile-r4, top-r13 |
 | layers | tile M1-M5, top M1-M7, M8-M9 power | tile routed on M2-M5; top routed on M2-M7 | tile-r3, top-r4 |
 | cells | about 211,000 | tile 19,826 and top 49,960 after their clock trees: about 209,000 | tile-r3, top-r4 |
-| sign-off | SIGNOFF PASS at both levels | `mxu_tile` PASS; `mxu` PASS | tile-r4, top-r13 |
+| sign-off | SIGNOFF PASS at both levels | `mxu_tile` PASS; `mxu` FAIL on slew and clock checks (last PASS top-r13) | tile-r7, top-r17 |
 
 Every figure of the top rests on the SRAM's typical-only timing view with a 10% derate, so those are estimates.
 
@@ -103,7 +113,7 @@ The project needs the machine's EDA tools and nothing from a package registry:
 | `make mxu_tile-place` | tile synthesis, floorplan and placement (databases under `build/mxu_tile/`) |
 | `make tile` | the tile through GDS and its timing views |
 | `make mxu-place` | top synthesis, floorplan and placement with the tile as a macro |
-| `make top` | the top through its clock tree, routing, the ECO on the routed database (`flow/mxu/eco.tcl`: one repair round on extracted parasitics, then `flow/mxu/eco_route.tcl`, which routes every signal net again from its global route) and GDS, on the finished tile's views; the top's stages run at 12 threads (`TOP_CORES`), the tile's at 8 (`NUM_CORES`), and each count is part of its stages' key |
+| `make top` | the top through its clock tree, routing, the ECO on the routed database and GDS, on the tile's committed views; the top's stages run at 12 threads (`TOP_CORES`), the tile's at 8 (`NUM_CORES`), and each count is part of its stages' key. The ECO (`flow/mxu/eco.tcl`, `ECO_MODE = swap_hold`) swaps cells between LVT and RVT on extracted parasitics, which changes no wire, then in a session of its own moves clock leaves and port registers, mends slew and gives the hold misses that are left delay cells, and `flow/mxu/eco_route.tcl` routes every signal net again. `make mxu-eco-final` (`flow/mxu/eco_final.tcl`) swaps again on the rerouted database. `ECO_MODE = repair` is the repair round that top-r16 ran at commit 77363b5 |
 | `make check-scan-tile`, `check-scan-top`, `check-xreset`, `check-capture-fault`, `check-selftest` | scan shift through every chain, the four-state reset simulation, a stuck clock-gate enable seen in capture, and those checks on bad inputs |
 | `make check-flat`, `check-ir-total`, `check-clock-gate-slew`, `check-formal` | flat timing of both levels, their combined static drop, the clock slew at every clock-gate CLK pin at TT, and the RESULTS counter's unit proof |
 | `make views`, `views-commit`, `check-views`, `check-views-selftest` | the top's hand-off views from its final database (under `build/mxu/views/`), the small ones copied into `views/`, and the top's Liberty held to its sign-off at the ports (and refused when written wrongly) |
