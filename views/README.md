@@ -1,6 +1,6 @@
 # Hand-off views
 
-The files in this folder are the abstract and timing views of both levels, as written from their signed-off
+The files in this folder are the abstract and timing views of both levels, as written from the final
 databases. They are generated and must not be edited: `make views` writes the top's views into `build/mxu/views/`,
 and `make views-commit` copies the small ones, with the tile's own views from `build/mxu_tile/`, into this folder.
 The sign-off configurations hold the committed files to the built ones (`[[rebuilt]]` in `signoff/mxu.toml` and
