@@ -2,19 +2,19 @@ name,figure,value
 mxu,bench_cycles,4797
 mxu,bench_issue_bubbles,0
 mxu,bench_starved,0
-mxu,cell_area_um2,9052.74
-mxu,core_area_um2,105435
-mxu,die_area_um2,105435
+mxu,cell_area_um2,8902.08
+mxu,core_area_um2,105312
+mxu,die_area_um2,105312
 mxu,excepted_endpoints,52
-mxu,exceptions,8
-mxu,hold_slack_ns,0.003018
+mxu,exceptions,7
+mxu,hold_slack_ns,0.001557
 mxu,max_delays_ns,1
 mxu,period_ns,1
-mxu,power_mw,156.375
-mxu,setup_slack_ns,0.002063
-mxu,synth_cells,39851
-mxu,timed_endpoints,56126
-mxu,wire_length_um,934013
+mxu,power_mw,157.274
+mxu,setup_slack_ns,0.018495
+mxu,synth_cells,38015
+mxu,timed_endpoints,69233
+mxu,wire_length_um,960011
 mxu_tile,bench_cycles,4797
 mxu_tile,bench_issue_bubbles,0
 mxu_tile,bench_starved,0

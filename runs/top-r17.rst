@@ -93,7 +93,12 @@ Sign-off
 ``signoff run signoff/mxu.toml -j 12 --record`` ran whole in the clone beside the locked limits, after
 ``make views-commit``. Timing passed in both modes at every corner. From the endpoint slacks
 (``scripts/timing_groups.py build/signoff/mxu``), the worst setup is +18.5 ps at SS and the worst hold +1.6 ps at FF
-(``wgt_data[125]`` into ``u_wload/bank_write_data[125]``). Two checks failed::
+(``wgt_data[125]`` into ``u_wload/bank_write_data[125]``). The run took 22 minutes to its last check (DRC, on 222 of
+the die's 1,110 windows) and ended::
+
+    SIGNOFF FAIL mxu (not signed off): 29 passed; failed: clocks, electrical; not applicable: frozen, antenna, record
+
+The two checks that failed::
 
     FAIL  electrical   7 of 13 items passed
             fail slew/func/SS: 148 pins over; worst u_control_reset_sync/_5_/A2 0.523 ns (at most 0.32), u_control_reset_sync/_4_/B 0.5229 ns (at most 0.32)
