@@ -17,8 +17,10 @@ the ports and registers in [the interface specification](doc/interface.rst), and
 ## Status
 
 `mxu_tile`: SIGNOFF PASS in run tile-r7 (runs/tile-r7.rst), 28 checks passing, setup +65.1 ps and hold +8.4 ps,
-with the shift mode timing `scan_en` as an input (+2,831.0 ps setup at SS, +27.3 ps hold at FF from it). `mxu`: SIGNOFF FAIL in run top-r17 (runs/top-r17.rst), rebuilt from an empty `build/` on the current flow, with two
-checks failing and their rows in signoff/pending. Timing passes in both modes at every corner, with setup +18.5 ps
+with the shift mode timing `scan_en` as an input (+2,831.0 ps setup at SS, +27.3 ps hold at FF from it).
+
+`mxu`: SIGNOFF FAIL in run top-r17 (runs/top-r17.rst), rebuilt from an empty `build/`, with two of 31 checks
+failing and their rows in signoff/pending. Timing passes in both modes at every corner, with setup +18.5 ps
 at SS and hold +1.6 ps at FF, and `scan_en` in shift has +2,950.8 ps of setup at SS and +29.7 ps of hold at FF.
 `electrical` fails on slew (148 pins over the kit's 320 ps at SS, worst 523 ps on the constant `test_mode` net), and
 `clocks` on 8 register clock pins over 60 ps at TT (worst 85.1 ps) and 3 port registers up to 51.3 ps from the mean
@@ -53,7 +55,9 @@ The worst routed class is still the command pulse from `aclk` into the core coun
 clocked about 150 ps after the `aclk` registers, which the clock stage balances to the mean of all `clk` registers,
 so the hold repair pads the pulse with delay cells that then cost setup at SS (runs/top-r16.rst). In top-r17 the
 routed top read -144.9 ps there, and the swaps of the pulse's delay cells and gates to LVT met it. A rebuild to the
-views took about 3 h 45 min of stage time on this machine, and the top's sign-off run about 45 minutes at 12 cores.
+views took about 3 h 45 min of stage time on this machine, and the top's sign-off run 22 minutes at 12 cores. The
+stages and sign-off runs were started one at a time (`make tile`, `make top`, `make views-commit`, `signoff run`);
+`make signoff` as one command has not been seen to pass.
 
 Open, in [signoff/pending](signoff/pending): the two checks of top-r17 above. The clock slew at the clock-gate CLK
 pins, which sign-off's clock check does not judge, passes on top-r17 (`make check-clock-gate-slew`: 78 pins at most
