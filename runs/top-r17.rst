@@ -113,7 +113,11 @@ Both are what the ECO's repair round has mended since top-r7: it frees the const
 repair, moves clock leaf buffers to their registers and moves port registers to leaves nearer the mean arrival. The
 swap mode left those steps out, and the last round's 2,202 swaps to RVT slowed the slews further. The flow now runs
 those steps in both modes, after the swaps and before the delay cells, and the swaps keep each cell's output slew
-under 280 ps or no worse. That has not yet been run. Both checks are in signoff/pending with these figures.
+under 280 ps or no worse. A scratch session of that second ECO session, on this run's routed database at 3 threads
+and stopped after legalization, moved the clock leaves and port registers as the repair round does, buffered one
+input port, repaired 82 slew violations (147 cells resized, 88 buffers) and gave 474 hold endpoints 266 delay cells,
+ending at +23.1 ps setup and +2.2 ps hold on its mixed parasitics. The routing, the last swaps, the views and
+sign-off of that flow have not been run. Both checks are in signoff/pending with these figures.
 
 ``scan_en`` in shift
 --------------------
