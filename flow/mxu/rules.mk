@@ -14,8 +14,8 @@ TOP_REPORTS := flow/common/report.tcl flow/mxu/report.tcl flow/mxu/picture.py
 top_orfs = $(call orfs,mxu) $(TOP_VIEWS) NUM_CORES=$(TOP_CORES)
 top_stage = STAGE_KEY='$(TOP_KEY)' $(call stage,mxu,$(1))
 
-.PHONY: top mxu-synth mxu-floorplan mxu-place mxu-cts mxu-route mxu-finish mxu-eco mxu-eco-final clean-mxu
-top: mxu-eco-final
+.PHONY: top mxu-synth mxu-floorplan mxu-place mxu-cts mxu-route mxu-finish mxu-eco mxu-eco-final mxu-eco-trim clean-mxu
+top: mxu-eco-trim
 
 mxu-synth:
 	@$(call top_stage,synth) $(call results,mxu)/1_synth.odb \
@@ -103,6 +103,31 @@ mxu-eco-final: mxu-eco
 	            cp $(call results,mxu)/6_final.spef $$rerouted.spef; }; } && \
 	        $(top_orfs) run RUN_SCRIPT=flow/mxu/eco_final.tcl RUN_LOG_NAME_STEM=7_eco_final $(ECO_SETTINGS) \
 	            ECO_FINAL_DB=$$rerouted.odb ECO_FINAL_SPEF=$$rerouted.spef && \
+	        $(top_orfs) do-6_final.sdc do-6_report do-gds && \
+	        cp $(call results,mxu)/6_final.odb $(call work,mxu)/final.odb && \
+	        cp $(call results,mxu)/6_final.gds $(call work,mxu)/final.gds'
+
+# The ECO's trim round (flow/mxu/eco_trim.tcl) mends what swaps cannot, on the last swaps' database and extraction,
+# kept under that stage's key: it swaps slow RVT drivers to LVT, gives far register clock pins a copy of their leaf
+# buffer and puts a delay cell ahead of port paths short of hold, and flow/mxu/eco_trim_route.tcl routes the changed
+# nets around the others, with the tiles on a copy of their master without the M5 obstruction (mxu_tile_open.lef).
+ECO_TRIM_SETTINGS := ECO_TRIM_SLEW=300 ECO_TRIM_CLOCK_SLEW=55 ECO_TRIM_PORT_HOLD=10 \
+    ECO_TRIM_DELAY_CELL=HB1xp67_ASAP7_75t_R
+mxu-eco-trim: mxu-eco-final
+	@STAGE_KEY='$(TOP_KEY) $(ECO_SETTINGS) $(ECO_TRIM_SETTINGS)' $(call stage,mxu,eco_trim) $(call work,mxu)/final.gds \
+	    $(call work,mxu)/eco_final.stamp $(call config,mxu) $(TOP_SDC) flow/mxu/eco_trim.tcl flow/mxu/eco_trim_route.tcl \
+	    flow/mxu/vt_swap.tcl flow/mxu/eco_procs.tcl flow/mxu/clock_leaves.tcl flow/mxu/route.tcl flow/mxu/rc.tcl \
+	    flow/mxu/final.tcl -- \
+	    sh -c 'key=$$(cut -c1-16 $(call work,mxu)/eco_final.stamp) && swapped=$(call work,mxu)/swapped_$$key && \
+	        { test -f $$swapped.odb || { cp $(call results,mxu)/6_final.odb $$swapped.odb && \
+	            cp $(call results,mxu)/6_final.spef $$swapped.spef; }; } && \
+	        sed -e "s/^MACRO mxu_tile$$/MACRO mxu_tile_open/" -e "s/^END mxu_tile$$/END mxu_tile_open/" \
+	            -e "s/^  FOREIGN mxu_tile /  FOREIGN mxu_tile_open /" \
+	            $(call work,mxu)/mxu_tile.lef > $(call work,mxu)/mxu_tile_open.lef && \
+	        $(top_orfs) run RUN_SCRIPT=flow/mxu/eco_trim.tcl RUN_LOG_NAME_STEM=7_eco_trim $(ECO_SETTINGS) \
+	            $(ECO_TRIM_SETTINGS) ECO_TRIM_DB=$$swapped.odb ECO_TRIM_SPEF=$$swapped.spef && \
+	        $(top_orfs) run RUN_SCRIPT=flow/mxu/eco_trim_route.tcl RUN_LOG_NAME_STEM=7_eco_trim_route \
+	            ECO_TRIM_OPEN_LEF=$(call work,mxu)/mxu_tile_open.lef && \
 	        $(top_orfs) do-6_final.sdc do-6_report do-gds && \
 	        cp $(call results,mxu)/6_final.odb $(call work,mxu)/final.odb && \
 	        cp $(call results,mxu)/6_final.gds $(call work,mxu)/final.gds'
