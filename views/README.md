@@ -5,7 +5,7 @@ databases. They are generated and must not be edited: `make views` writes the to
 and `make views-commit` copies the small ones, with the tile's own views from `build/mxu_tile/`, into this folder.
 The sign-off configurations hold the committed files to the built ones (`[[rebuilt]]` in `signoff/mxu.toml` and
 `signoff/mxu_tile.toml`), so the views are written and committed again after every change to either level. The
-committed files are those of run top-r17 and, for the tile, of tile-r7 (byte for byte tile-r4's). The figures below
+committed files are those of run top-r18 and, for the tile, of tile-r7 (byte for byte tile-r4's). The figures below
 are from the views of run top-r13 and tile-r4 unless they name another run.
 
 | file | content | written by |
@@ -76,18 +76,18 @@ propagation, the case analysis, the derates, the port drivers and loads and the 
 and exception carries the comment that gives its reason in the source file. Times are in ps and capacitances in fF.
 
 With both corners loaded, the helper takes the register that lies nearest the mean at both. The registers are those
-of one layout and change with every layout, so the files of run top-r17 name the following:
+of one layout and change with every layout, so the files of run top-r18 name the following:
 
 | mode | `clk` | `aclk` |
 |---|---|---|
-| func | `g_slot[7].u_fill_slice/write_word[59]$_DFF_P_/CLK` | `u_regs/s_axi_rdata[17]$_SDFFCE_PP0P_/CLK` |
-| shift | `g_slot[7].u_fill_slice/write_word[59]$_DFF_P_/CLK` | `u_regs/s_axi_rdata[17]$_SDFFCE_PP0P_/CLK` |
+| func | `g_slot[7].u_fill_slice/write_word[97]$_DFF_P_/CLK` | `u_regs/s_axi_rdata[17]$_SDFFCE_PP0P_/CLK` |
+| shift | `g_slot[7].u_fill_slice/write_word[97]$_DFF_P_/CLK` | `u_regs/s_axi_rdata[17]$_SDFFCE_PP0P_/CLK` |
 
 The same session then reads the hand-off file as a second mode, with the helper's commands removed, and compares the
 two modes at SS and FF. It compares the worst setup and hold slack, and the worst setup and hold slack at every input
 port and at every endpoint, the outputs included. `make views` fails if any of them differs by more than 0.01 ps or
 is timed in one mode only. The table of the ports and of any difference is `build/mxu/views_work/mxu.MODE.tsv`. In
-both runs every slack was equal in both modes (the flow's extraction, so not sign-off's figures):
+each run every slack was equal in both modes (the flow's extraction, so not sign-off's figures):
 
 | run | mode | port slacks | endpoint slacks | setup at SS | hold at FF |
 |---|---|---|---|---|---|
@@ -95,8 +95,10 @@ both runs every slack was equal in both modes (the flow's extraction, so not sig
 | top-r13 | shift | 544 | 20,384 | +1385.247 ps | +0.904 ps |
 | top-r17 | func | 3,500 | 111,964 | +18.495 ps | +0.607 ps |
 | top-r17 | shift | 3,668 | 161,452 | +1532.109 ps | +0.607 ps |
+| top-r18 | func | 3,500 | 111,964 | +18.968 ps | +4.463 ps |
+| top-r18 | shift | 3,668 | 161,452 | +1536.759 ps | +4.463 ps |
 
-In top-r17 the shift file times `scan_en` and the registers behind the clock gates, which top-r13's held at 1.
+From top-r17 on, the shift file times `scan_en` and the registers behind the clock gates, which top-r13's held at 1.
 
 `make check-views-sdc-selftest` writes two faulty functional files, one without its reference pins and one without
 the SRAM's derates. Each must fail the comparison on its slacks, and on top-r13 they failed on 5,396 and 4,608 of
