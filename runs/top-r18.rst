@@ -80,7 +80,7 @@ cells that the round had not touched: ``u_seq/u_results/low[3]`` SI, then ``u_re
 time before routing, and each time the nets within 2 um lost their wires (226, then 142). The third attempt ran two
 iterations of over ten minutes each (1,444 and 677 markers) and then stopped on ``g_slot[0].u_fill_slice/
 write_word[54]`` D. The session was stopped there, an hour in, and changed to route every signal net again from its
-global route, as the ECO's routing session does. That session was started by hand on the trim session's database,
+global route, as the ECO's routing session does. That session was run outside make on the trim session's database,
 with the stage's own command and settings, followed by the final report, the GDS and the copies that the stage
 makes, so the trim stage's stamp was not written and ``make top`` runs the trim round again. It routed 53,558 nets
 in 54 minutes at a peak of 30.4 GB, in nine iterations (19,888, 2,878, 2,100, 101, 13, 11, 2, 2, 0).

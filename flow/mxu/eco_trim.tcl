@@ -10,7 +10,7 @@
 #   the flow picks one that lies 20 ps before the mean at FF, and sign-off, one corner at a time, picks another.
 # The round swaps the slow drivers to LVT, gives the far clock pins a copy of their leaf buffer beside them, and puts
 # a delay cell ahead of each port path's register that has less than ECO_TRIM_PORT_HOLD ps of hold. The wires of the
-# nets that these change are removed; flow/mxu/eco_trim_route.tcl routes them around the others.
+# nets that these change are removed; flow/mxu/eco_trim_route.tcl routes every signal net again.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_TRIM_DB)
@@ -163,7 +163,7 @@ foreach inst [get_cells -quiet eco_trim_hold_*] {
     }
 }
 
-# the wires of every net whose pins changed or moved are removed; the routing session routes them around the others
+# the wires of every net whose pins changed or moved are removed, and the routing session routes every net again
 set touched {}
 dict for {name pins} [net_pins $block] {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue

@@ -109,8 +109,8 @@ mxu-eco-final: mxu-eco
 
 # The ECO's trim round (flow/mxu/eco_trim.tcl) mends what swaps cannot, on the last swaps' database and extraction,
 # kept under that stage's key: it swaps slow RVT drivers to LVT, gives far register clock pins a copy of their leaf
-# buffer and puts a delay cell ahead of port paths short of hold, and flow/mxu/eco_trim_route.tcl routes the changed
-# nets around the others, with the tiles on a copy of their master without the M5 obstruction (mxu_tile_open.lef).
+# buffer and puts a delay cell ahead of port paths short of hold, and flow/mxu/eco_trim_route.tcl routes every signal
+# net again, with the tiles on a copy of their master without the M5 obstruction (mxu_tile_open.lef).
 ECO_TRIM_SETTINGS := ECO_TRIM_SLEW=300 ECO_TRIM_CLOCK_SLEW=55 ECO_TRIM_PORT_HOLD=10 \
     ECO_TRIM_DELAY_CELL=HB1xp67_ASAP7_75t_R
 mxu-eco-trim: mxu-eco-final

@@ -22,7 +22,7 @@ with the shift mode timing `scan_en` as an input (+2,831.0 ps setup at SS, +27.3
 `mxu`: SIGNOFF PASS in run top-r18 (runs/top-r18.rst), 31 checks passing, setup +18.97 ps at SS and hold
 +1.96 ps at FF over both modes, and `scan_en` in shift with +2,966.7 ps of setup at SS and +29.2 ps of hold at FF.
 top-r18 is top-r17's routed database taken again through the ECO with its clock, port register and slew steps,
-the last swaps and a new trim round (`make mxu-eco-trim`). The trim round's routing session was started by hand
+the last swaps and a new trim round (`make mxu-eco-trim`). The trim round's routing session was run outside make
 with the stage's own command after its first start, which routed only the changed nets, stopped on pins without
 access; `make top` has not run the trim stage end to end. The thinnest margins: hold +1.96 ps at FF, port skew
 48.2 ps at SS against 50 ps, and slew 317.7 ps at SS against 320 ps.
