@@ -31,7 +31,7 @@ tile-r5 clean rebuild           sign-off PASS     +65.1     0         +8.4      
 tile-r6 rebuild, slower machine sign-off PASS     +65.1     0         +8.4      0          0     3,179       `tile-r6 <tile-r6.rst>`_
 top-r15 clean rebuild           ECO               −72.1     −194.7    −21.5     0          0     —           `top-r15 <top-r15.rst>`_
 top-r16 rebuild, full reroute   ECO routing       −72.1     −194.7    −21.5     0          0     —           `top-r16 <top-r16.rst>`_
-tile-r7 shift times scan_en    sign-off PASS     +65.1     0         +8.4      0          0     3,179       `tile-r7 <tile-r7.rst>`_
-top-r17 Vt-swap ECO            sign-off FAIL     +9.3      0         +2.8      0          0     —           `top-r17 <top-r17.rst>`_
-top-r18 ECO steps, trim round  sign-off PASS     +19.0     0         +4.5      0          0     —           `top-r18 <top-r18.rst>`_
+tile-r7 shift times scan_en     sign-off PASS     +65.1     0         +8.4      0          0     3,179       `tile-r7 <tile-r7.rst>`_
+top-r17 Vt-swap ECO             sign-off FAIL     +9.3      0         +2.8      0          0     —           `top-r17 <top-r17.rst>`_
+top-r18 ECO steps, trim round   sign-off PASS     +19.0     0         +4.5      0          0     —           `top-r18 <top-r18.rst>`_
 =============================== ================= ========= ========= ========= ========== ===== =========== ==========================
