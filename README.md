@@ -61,14 +61,13 @@ views took about 3 h 45 min of stage time on this machine, and the top's sign-of
 stages and sign-off runs were started one at a time (`make tile`, `make top`, `make views-commit`, `signoff run`);
 `make signoff` as one command has not been seen to pass.
 
-signoff/pending is empty. The clock slew at the clock-gate CLK pins, which sign-off's clock check does not judge,
-passes on top-r18 (`make check-clock-gate-slew`: 78 pins at most 35.08 ps at TT). The combined static drop of both
-levels (`make check-ir-total`) passes on top-r18: VDD 2.64% and VSS 2.44% against 3%.
-
-Open: flat timing across the hierarchy (`make check-flat`) fails on top-r18 by one endpoint. Hold at FF is -0.60 ps
-from the tile output `g_slot[6].u_tile/g_column[1].psum_q[15]` into `u_reduce/g_capture[6].held[35]`, in both modes,
-where sign-off, which reads the tile's Liberty view, has +4.6 ps at FF on the same path. Setup passes flat (+18.97
-ps at SS). It passed on top-r13 (setup +2.06 ps, hold +1.76 ps). No ECO for it has been run.
+The design is not signed off: flat timing across the hierarchy (`make check-flat`), one of the project's own
+checks that the specification asks to pass, fails on top-r18, and signoff/pending lists it (`flat_timing`). Hold at
+FF is -0.60 ps from the tile output `g_slot[6].u_tile/g_column[1].psum_q[15]` into `u_reduce/g_capture[6].held[35]`,
+in both modes, where sign-off, which reads the tile's Liberty view, has +4.6 ps on the same path. Setup passes flat
+(+18.97 ps at SS). The clock slew at the clock-gate CLK pins, which sign-off's clock check does not judge, passes on
+top-r18 (`make check-clock-gate-slew`: 78 pins at most 35.08 ps at TT). The combined static drop of both levels
+(`make check-ir-total`) passes on top-r18: VDD 2.64% and VSS 2.44% against 3%.
 
 Only the SRAM's typical timing view exists, so paths through the SRAMs are estimates (see below).
 
@@ -80,8 +79,8 @@ upper half, is refuted by the counter's unit proof (`make check-formal`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | tile +65.1 ps and top +18.97 ps, signed off (flat timing +18.97 ps) | tile-r7, top-r18 |
-| hold at FF, 10 ps uncertainty | hold slack >= 0 | tile +8.4 ps and top +1.96 ps, signed off; flat timing fails by -0.60 ps at one tile output (see Status) | tile-r7, top-r18 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | tile +65.1 ps and top +18.97 ps in sign-off (flat timing +18.97 ps) | tile-r7, top-r18 |
+| hold at FF, 10 ps uncertainty | hold slack >= 0 | tile +8.4 ps and top +1.96 ps in sign-off; flat timing fails by -0.60 ps at one tile output, not met (see Status) | tile-r7, top-r18 |
 | `aclk` 500 MHz, synchronous | setup slack >= 0 | top: worst `aclk` endpoint +100 ps with the flow's extracted parasitics | top-r4 |
 | modes `func` and `shift` (100 MHz) | both timed | both pass sign-off's timing at both levels, with `scan_en` timed in `shift`: tile +2,831.0 ps setup at SS and +27.3 ps hold at FF (6.0 ns of input delay), top +2,966.7 ps and +29.2 ps (4.0 ns) | tile-r7, top-r18 |
 | link, result and AXI port budgets | 400, 450 and 1000 ps | held by the constraints; top early sign-off passes | CI |
@@ -94,7 +93,7 @@ upper half, is refuted by the counter's unit proof (`make check-formal`).
 | static IR drop | 3% per rail: 1.0% tile, 2.0% top | tile 0.88%; top VDD 1.75%, VSS 1.93% in sign-off (top-r8: VSS 2.49%); both levels together VDD 2.64%, VSS 2.44% | tile-r4, top-r18 |
 | layers | tile M1-M5, top M1-M7, M8-M9 power | tile routed on M2-M5; top routed on M2-M7 | tile-r3, top-r4 |
 | cells | about 211,000 | tile 19,826 and top 49,960 after their clock trees: about 209,000 | tile-r3, top-r4 |
-| sign-off | SIGNOFF PASS at both levels | `mxu_tile` PASS; `mxu` PASS | tile-r7, top-r18 |
+| sign-off | SIGNOFF PASS at both levels and the project's own checks passing | `mxu_tile` PASS; `mxu` PASS; flat timing fails, so not signed off | tile-r7, top-r18 |
 
 Every figure of the top rests on the SRAM's typical-only timing view with a 10% derate, so those are estimates.
 
