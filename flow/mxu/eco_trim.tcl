@@ -1,16 +1,16 @@
-# The ECO's trim round (make mxu-eco-trim), on the last swaps' database and its extraction: the few misses that the
-# swaps cannot reach. In top-r18 sign-off read, after the last swaps:
-# - six RVT buffers from placement over the kit's 320 ps slew limit at SS (at most 340.9 ps); swaps do not take a
-#   cell from RVT to LVT for slew, and the second ECO session had judged these on global-route parasitics;
-# - six register clock pins of one leaf (clknet_leaf_88_clk_regs) over 60 ps of clock slew at TT (at most 83.9 ps):
-#   the leaf's 17 loads lie in two groups about 25 um apart, under the 30 um at which the ECO joins a register to
-#   another leaf, and the wire to the far group carries most of its 4.2 kohm;
-# - three port paths into slot 4's input word 3 to 0.5 ps short of hold at FF, where the flow read +4.3 ps. The
-#   port budgets are timed from the register nearest the mean clock arrival; with the three corners loaded together
-#   the flow picks one that lies 20 ps before the mean at FF, and sign-off, one corner at a time, picks another.
-# The round swaps the slow drivers to LVT, gives the far clock pins a copy of their leaf buffer beside them, and puts
-# a delay cell ahead of each port path's register that has less than ECO_TRIM_PORT_HOLD ps of hold. The wires of the
-# nets that these change are removed; flow/mxu/eco_trim_route.tcl routes every signal net again.
+# The ECO's trim round (make mxu-eco-trim), on the last swaps' database and its extraction: the misses that swaps
+# cannot reach.
+# - An RVT driver over ECO_TRIM_SLEW ps of output slew becomes LVT: swaps do not take a cell from RVT to LVT for
+#   slew, and the ECO's second session judges slew on global-route parasitics.
+# - Register clock pins over ECO_TRIM_CLOCK_SLEW ps of slew move to a copy of their leaf buffer placed among them:
+#   a leaf whose loads lie in two groups less than 30 um apart is not split by the ECO, and the wire to the far
+#   group can carry most of its resistance.
+# - A port path's register with less than ECO_TRIM_PORT_HOLD ps of hold gets a delay cell ahead of it. The port
+#   budgets count from the register nearest the mean clock arrival; with the three corners loaded together the flow
+#   can pick another register than sign-off, one corner at a time, and read port hold about 5 ps better.
+# - An endpoint of a path that leaves a tile with less than ECO_TRIM_TILE_HOLD ps of hold gets delay cells ahead of
+#   it: the flow times a tile by its Liberty view, and flat timing reads those paths' hold up to about 6 ps worse.
+# The wires of the nets that these change are removed; flow/mxu/eco_trim_route.tcl routes every signal net again.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_TRIM_DB)
@@ -138,8 +138,55 @@ foreach {pin slack start} $targets {
         -net_name eco_trim_hold_net_$cells
     utl::info FLW 906 [format "%s (from %s, hold %.1f ps) gets delay cell eco_trim_hold_%d" $pin $start $slack $cells]
 }
-set_dont_use [get_lib_cells */$delay_cell]
 utl::info FLW 907 "$cells port paths get a delay cell"
+
+# 4. Paths that leave a tile short of hold: the flow times a tile by its Liberty view, and flat timing of both
+# netlists read hold on these paths up to 6.35 ps worse at FF on top-r18 (4.1 ps at the median of the 988 endpoints
+# that the view put under 40 ps). An endpoint reached from a tile output with less than ECO_TRIM_TILE_HOLD ps of hold gets delay cells
+# ahead of it, at most three, until it has that much. These endpoints are the reduction's capture registers, with
+# over 600 ps of setup; one with less than ECO_TRIM_TILE_SETUP ps of setup is left and named.
+set tile_outputs {}
+foreach db_inst [$block getInsts] {
+    if {[[$db_inst getMaster] getName] ne "mxu_tile"} continue
+    lappend tile_outputs {*}[get_pins -of_objects [get_cells [$db_inst getName]] -filter "direction == output"]
+}
+set leaving [find_timing_paths -path_delay min -through $tile_outputs -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $::env(ECO_TRIM_TILE_HOLD) -sort_by_slack]
+set tile_targets {}
+foreach end $leaving {
+    lappend tile_targets [get_full_name [get_property $end endpoint]] [get_full_name [get_property $end startpoint]]
+}
+unset leaving
+utl::info FLW 910 "[expr {[llength $tile_targets] / 2}] endpoints of paths that leave a tile have less than\
+    $::env(ECO_TRIM_TILE_HOLD) ps of hold"
+set tile_cells 0
+foreach {pin start} $tile_targets {
+    set load [get_pins $pin]
+    set hold [get_property $load slack_min]
+    set setup [get_property $load slack_max]
+    if {$setup < $::env(ECO_TRIM_TILE_SETUP)} {
+        utl::warn FLW 911 [format "%s (from %s): hold %.1f ps, but setup %.1f ps; no delay cell" $pin $start \
+            $hold $setup]
+        continue
+    }
+    set added 0
+    while {$hold < $::env(ECO_TRIM_TILE_HOLD) && $added < 3} {
+        incr cells
+        incr added
+        insert_buffer -load_pins $load -buffer_cell $delay_cell -buffer_name eco_trim_hold_$cells \
+            -net_name eco_trim_hold_net_$cells
+        set before_hold $hold
+        set hold [get_property $load slack_min]
+        utl::info FLW 912 [format "%s (from %s) gets delay cell eco_trim_hold_%d: hold %.1f to %.1f ps" $pin $start \
+            $cells $before_hold $hold]
+    }
+    incr tile_cells $added
+    if {$hold < $::env(ECO_TRIM_TILE_HOLD)} {
+        utl::warn FLW 913 [format "%s (from %s): hold %.1f ps after three delay cells" $pin $start $hold]
+    }
+}
+set_dont_use [get_lib_cells */$delay_cell]
+utl::info FLW 914 "$tile_cells delay cells on paths that leave a tile"
 
 # The far clock pins' copy takes away the wire delay that they had behind their leaf, about 20 ps, so paths that
 # they launch lose that much hold. The resizer gives delay cells to every endpoint under the ECO's delay-cell margin,

@@ -109,10 +109,11 @@ mxu-eco-final: mxu-eco
 
 # The ECO's trim round (flow/mxu/eco_trim.tcl) mends what swaps cannot, on the last swaps' database and extraction,
 # kept under that stage's key: it swaps slow RVT drivers to LVT, gives far register clock pins a copy of their leaf
-# buffer and puts a delay cell ahead of port paths short of hold, and flow/mxu/eco_trim_route.tcl routes every signal
-# net again, with the tiles on a copy of their master without the M5 obstruction (mxu_tile_open.lef).
-ECO_TRIM_SETTINGS := ECO_TRIM_SLEW=300 ECO_TRIM_CLOCK_SLEW=55 ECO_TRIM_PORT_HOLD=10 \
-    ECO_TRIM_DELAY_CELL=HB1xp67_ASAP7_75t_R
+# buffer, puts a delay cell ahead of port paths short of hold and delay cells ahead of the endpoints of paths that
+# leave a tile short of hold, and flow/mxu/eco_trim_route.tcl routes every signal net again, with the tiles on a
+# copy of their master without the M5 obstruction (mxu_tile_open.lef).
+ECO_TRIM_SETTINGS := ECO_TRIM_SLEW=300 ECO_TRIM_CLOCK_SLEW=55 ECO_TRIM_PORT_HOLD=10 ECO_TRIM_TILE_HOLD=12 \
+    ECO_TRIM_TILE_SETUP=100 ECO_TRIM_DELAY_CELL=HB1xp67_ASAP7_75t_R
 mxu-eco-trim: mxu-eco-final
 	@STAGE_KEY='$(TOP_KEY) $(ECO_SETTINGS) $(ECO_TRIM_SETTINGS)' $(call stage,mxu,eco_trim) $(call work,mxu)/final.gds \
 	    $(call work,mxu)/eco_final.stamp $(call config,mxu) $(TOP_SDC) flow/mxu/eco_trim.tcl flow/mxu/eco_trim_route.tcl \
