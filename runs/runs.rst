@@ -34,4 +34,5 @@ top-r16 rebuild, full reroute   ECO routing       −72.1     −194.7    −21.
 tile-r7 shift times scan_en     sign-off PASS     +65.1     0         +8.4      0          0     3,179       `tile-r7 <tile-r7.rst>`_
 top-r17 Vt-swap ECO             sign-off FAIL     +9.3      0         +2.8      0          0     —           `top-r17 <top-r17.rst>`_
 top-r18 ECO steps, trim round   sign-off PASS     +19.0     0         +4.5      0          0     —           `top-r18 <top-r18.rst>`_
+top-r19 tile-output delay cells sign-off PASS     +18.5     0         +3.0      0          0     —           `top-r19 <top-r19.rst>`_
 =============================== ================= ========= ========= ========= ========== ===== =========== ==========================

@@ -2,19 +2,19 @@ name,figure,value
 mxu,bench_cycles,4797
 mxu,bench_issue_bubbles,0
 mxu,bench_starved,0
-mxu,cell_area_um2,8923.08
+mxu,cell_area_um2,8924.88
 mxu,core_area_um2,105312
 mxu,die_area_um2,105312
 mxu,excepted_endpoints,52
 mxu,exceptions,7
-mxu,hold_slack_ns,0.001958
+mxu,hold_slack_ns,0.004379
 mxu,max_delays_ns,1
 mxu,period_ns,1
-mxu,power_mw,157.298
-mxu,setup_slack_ns,0.018968
+mxu,power_mw,157.299
+mxu,setup_slack_ns,0.018513
 mxu,synth_cells,38015
 mxu,timed_endpoints,69233
-mxu,wire_length_um,958768
+mxu,wire_length_um,958879
 mxu_tile,bench_cycles,4797
 mxu_tile,bench_issue_bubbles,0
 mxu_tile,bench_starved,0

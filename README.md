@@ -16,58 +16,54 @@ the ports and registers in [the interface specification](doc/interface.rst), and
 
 ## Status
 
-`mxu_tile`: SIGNOFF PASS in run tile-r7 (runs/tile-r7.rst), 28 checks passing, setup +65.1 ps and hold +8.4 ps,
-with the shift mode timing `scan_en` as an input (+2,831.0 ps setup at SS, +27.3 ps hold at FF from it).
+Both levels are signed off in one `make signoff` run on top-r19 (runs/top-r19.rst) and the tile of tile-r7
+(runs/tile-r7.rst): SIGNOFF PASS at both levels and every check of the project's own passing. signoff/pending is
+empty.
 
-`mxu`: SIGNOFF PASS in run top-r18 (runs/top-r18.rst), 31 checks passing, setup +18.97 ps at SS and hold
-+1.96 ps at FF over both modes, and `scan_en` in shift with +2,966.7 ps of setup at SS and +29.2 ps of hold at FF.
-top-r18 is top-r17's routed database taken again through the ECO with its clock, port register and slew steps,
-the last swaps and a new trim round (`make mxu-eco-trim`). The trim round's routing session was run outside make
-with the stage's own command after its first start, which routed only the changed nets, stopped on pins without
-access; `make top` has not run the trim stage end to end. The thinnest margins: hold +1.96 ps at FF, port skew
-48.2 ps at SS against 50 ps, and slew 317.7 ps at SS against 320 ps.
+`mxu_tile`: SIGNOFF PASS, 29 checks passing, setup +65.1 ps and hold +8.4 ps, with the shift mode timing `scan_en`
+as an input (+2,831.0 ps setup at SS, +27.3 ps hold at FF from it).
+
+`mxu`: SIGNOFF PASS, 32 checks passing, setup +18.51 ps at SS and hold +4.38 ps at FF over both modes, and `scan_en`
+in shift with +2,933.9 ps of setup at SS and +30.6 ps of hold at FF. The thinnest margins: port skew 48.4 ps at SS
+against 50 ps, and slew 315.9 ps at SS against 320 ps.
+
+Flat timing across the hierarchy (`make check-flat`: the eight tile netlists and extractions under the top) passes on
+top-r19 with setup +18.51 ps at SS and hold +0.91 ps at FF in both modes. That hold is on a path that leaves a tile,
+from `g_slot[6].u_tile/g_column[13].psum_q[19]` into `u_reduce/g_capture[6].held[279]`, which sign-off, timing the
+tile by its Liberty view, reads at +6.0 ps; it is the design's thinnest margin. The clock slew at the clock-gate CLK
+pins, which sign-off's clock check does not judge, passes (`make check-clock-gate-slew`: 78 pins at most 35.08 ps at
+TT), and so does the combined static drop of both levels (`make check-ir-total`: VDD 2.64% and VSS 2.44% against
+3%).
 
 The shift constraints of both levels leave `scan_en` free, so sign-off times its fall before each capture cycle and
 its rise after it to every scan flop's select and every clock gate's test enable, under the shift input budget (4.0
-ns at the top, 6.0 ns at the tile). Function holds it low by case analysis. Before tile-r7 and top-r17 both modes
-held it constant, so no sign-off run timed it.
+ns at the top, 6.0 ns at the tile). Function holds it low by case analysis, and `test_mode` is held in both modes.
 
-Since top-r13, the last whole sign-off of the top under the older shift constraints (commit c379fcc, setup +2.06 ps,
-hold +3.02 ps), the top's flow and RTL have changed:
+The signed-off layout is the one that `make top` builds with the flow of commit 8e0b90e, and the `make signoff` run
+was made at commit 1678ff9. The commit that follows this run's record corrects two comments in the flow's SDC files
+(`flow/mxu/flow.sdc`, `flow/mxu_tile/flow.sdc`). Their commands are unchanged, but each file is an input of every
+stage of its level, so `make` from that commit on builds both levels again from synthesis. That rebuild has not been
+run.
+
+How the top is built (`make top`, at 12 threads):
 - The top is built on the tile's committed views, which sign-off holds to the rebuilt tile's, so it need not wait
-  for the tile.
-- The ECO is a scripted stage (`flow/mxu/eco.tcl`) and a last round of its own (`flow/mxu/eco_final.tcl`). It
-  swaps cells between LVT and RVT on the extracted wires, which changes no wire, then in a session of its own moves
-  clock leaves and port registers, mends slew and gives the hold misses that are left delay cells, and a routing
-  session (`flow/mxu/eco_route.tcl`) routes every signal net again from its global route. The last round swaps
-  again on the rerouted database, registers included. The shared procedures are in `flow/mxu/eco_procs.tcl` and
-  `flow/mxu/vt_swap.tcl`. The repair round of top-r16 stays as `ECO_MODE = repair` (commit 77363b5 ran it).
-  top-r17 ran the swap mode without the clock, port register and slew steps (commit 34fcf34).
-- A trim round (`flow/mxu/eco_trim.tcl`, `flow/mxu/eco_trim_route.tcl`) follows the last swaps: it swaps slow
-  drivers to LVT, gives far register clock pins a copy of their leaf buffer and short port paths a delay cell, and
-  routes every signal net again, with the tiles on a copy of their master without the M5 obstruction.
-- The repair after global routing aims at 15 ps of setup.
-- The via stacks from the rails to the tiles' halo straps are built with the grid, clear of every macro and macro
-  pin track by rule (`flow/mxu/supply.tcl`).
-- Every routing session sees the tile's routing abstract (no M5 obstruction on the master) and logs it.
-- The clock stage gives far clock pins a copy of their buffer and moves hold delay cells to their loads.
-- The result queue's read pointer is one-hot and held in 16 copies (specification, RTL freeze).
+  for the tile. Every routing session sees the tile's routing abstract, without the M5 obstruction of its master.
+- The clock stage gives far clock pins a copy of their buffer and moves hold delay cells to their loads; the repair
+  after global routing aims at 15 ps of setup.
+- The ECO (`flow/mxu/eco.tcl`) swaps cells between LVT and RVT on the extracted wires, which changes no wire, then
+  in a session of its own moves clock leaves and port registers, mends slew and gives the hold misses that are left
+  delay cells, and `flow/mxu/eco_route.tcl` routes every signal net again from its global route. The last swaps
+  (`flow/mxu/eco_final.tcl`) swap again on the rerouted database, registers included.
+- The trim round (`flow/mxu/eco_trim.tcl`, `flow/mxu/eco_trim_route.tcl`) swaps slow drivers to LVT, gives far
+  register clock pins a copy of their leaf buffer, puts delay cells ahead of port paths under 10 ps of hold and of
+  paths that leave a tile under 12 ps of hold, and routes every signal net again. The flow times each tile by its
+  Liberty view, which on top-r18 read hold on the paths that leave a tile up to 6.35 ps better than flat timing.
+- The repair round of top-r16 stays as `ECO_MODE = repair`, which runs at commit 77363b5.
 
-The worst routed class is still the command pulse from `aclk` into the core counters. Its `clk` receivers are
-clocked about 150 ps after the `aclk` registers, which the clock stage balances to the mean of all `clk` registers,
-so the hold repair pads the pulse with delay cells that then cost setup at SS (runs/top-r16.rst). In top-r17 the
-routed top read -144.9 ps there, and the swaps of the pulse's delay cells and gates to LVT met it. A rebuild to the
-views took about 3 h 45 min of stage time on this machine, and the top's sign-off run 22 minutes at 12 cores. The
-stages and sign-off runs were started one at a time (`make tile`, `make top`, `make views-commit`, `signoff run`);
-`make signoff` as one command has not been seen to pass.
-
-The design is not signed off: flat timing across the hierarchy (`make check-flat`), one of the project's own
-checks that the specification asks to pass, fails on top-r18, and signoff/pending lists it (`flat_timing`). Hold at
-FF is -0.60 ps from the tile output `g_slot[6].u_tile/g_column[1].psum_q[15]` into `u_reduce/g_capture[6].held[35]`,
-in both modes, where sign-off, which reads the tile's Liberty view, has +4.6 ps on the same path. Setup passes flat
-(+18.97 ps at SS). The clock slew at the clock-gate CLK pins, which sign-off's clock check does not judge, passes on
-top-r18 (`make check-clock-gate-slew`: 78 pins at most 35.08 ps at TT). The combined static drop of both levels
-(`make check-ir-total`) passes on top-r18: VDD 2.64% and VSS 2.44% against 3%.
+The worst routed class is the command pulse from `aclk` into the core counters. Its `clk` receivers are clocked
+about 150 ps after the `aclk` registers, which the clock stage balances to the mean of all `clk` registers, so the
+hold repair pads the pulse with delay cells that cost setup at SS, and the ECO's swaps of those cells and gates to
+LVT meet it (runs/top-r17.rst).
 
 Only the SRAM's typical timing view exists, so paths through the SRAMs are estimates (see below).
 
@@ -79,21 +75,21 @@ upper half, is refuted by the counter's unit proof (`make check-formal`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | tile +65.1 ps and top +18.97 ps in sign-off (flat timing +18.97 ps) | tile-r7, top-r18 |
-| hold at FF, 10 ps uncertainty | hold slack >= 0 | tile +8.4 ps and top +1.96 ps in sign-off; flat timing fails by -0.60 ps at one tile output, not met (see Status) | tile-r7, top-r18 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps setup uncertainty | setup slack >= 0 | tile +65.1 ps and top +18.51 ps, signed off (flat timing +18.51 ps) | tile-r7, top-r19 |
+| hold at FF, 10 ps uncertainty | hold slack >= 0 | tile +8.4 ps and top +4.38 ps, signed off (flat timing +0.91 ps) | tile-r7, top-r19 |
 | `aclk` 500 MHz, synchronous | setup slack >= 0 | top: worst `aclk` endpoint +100 ps with the flow's extracted parasitics | top-r4 |
-| modes `func` and `shift` (100 MHz) | both timed | both pass sign-off's timing at both levels, with `scan_en` timed in `shift`: tile +2,831.0 ps setup at SS and +27.3 ps hold at FF (6.0 ns of input delay), top +2,966.7 ps and +29.2 ps (4.0 ns) | tile-r7, top-r18 |
+| modes `func` and `shift` (100 MHz) | both timed | both pass sign-off's timing at both levels, with `scan_en` timed in `shift`: tile +2,831.0 ps setup at SS and +27.3 ps hold at FF (6.0 ns of input delay), top +2,933.9 ps and +30.6 ps (4.0 ns) | tile-r7, top-r19 |
 | link, result and AXI port budgets | 400, 450 and 1000 ps | held by the constraints; top early sign-off passes | CI |
 | reduction latency | <= 5 cycles | 4 register stages | `scripts/reduction_stages.py` |
 | issue bubbles | 0 | 0 (workload run, 4,797 cycles) | bench |
 | tile utilization | 58% | 64.1% after the clock tree and hold repair (57.8% placed) | tile-r4 |
 | channels between partitions | <= 12 um | 9.94 and 10.06 um | top-r2, `scripts/check_floorplan.py` |
 | outline | about 5:1 | 739.6 x 142.6 um (5.2:1) | top-r3 |
-| SLVT share | <= 25% at each level | tile 19.7%, top 0% | tile-r4, top-r18 |
-| static IR drop | 3% per rail: 1.0% tile, 2.0% top | tile 0.88%; top VDD 1.75%, VSS 1.93% in sign-off (top-r8: VSS 2.49%); both levels together VDD 2.64%, VSS 2.44% | tile-r4, top-r18 |
+| SLVT share | <= 25% at each level | tile 19.7%, top 0% | tile-r4, top-r19 |
+| static IR drop | 3% per rail: 1.0% tile, 2.0% top | tile 0.88%; top VDD 1.75%, VSS 1.93% in sign-off (top-r8: VSS 2.49%); both levels together VDD 2.64%, VSS 2.44% | tile-r4, top-r19 |
 | layers | tile M1-M5, top M1-M7, M8-M9 power | tile routed on M2-M5; top routed on M2-M7 | tile-r3, top-r4 |
 | cells | about 211,000 | tile 19,826 and top 49,960 after their clock trees: about 209,000 | tile-r3, top-r4 |
-| sign-off | SIGNOFF PASS at both levels and the project's own checks passing | `mxu_tile` PASS; `mxu` PASS; flat timing fails, so not signed off | tile-r7, top-r18 |
+| sign-off | SIGNOFF PASS at both levels and the project's own checks passing | `mxu_tile` PASS; `mxu` PASS; every own check passes, in one `make signoff` run | tile-r7, top-r19 |
 
 Every figure of the top rests on the SRAM's typical-only timing view with a 10% derate, so those are estimates.
 
@@ -119,7 +115,7 @@ The project needs the machine's EDA tools and nothing from a package registry:
 | `make mxu_tile-place` | tile synthesis, floorplan and placement (databases under `build/mxu_tile/`) |
 | `make tile` | the tile through GDS and its timing views |
 | `make mxu-place` | top synthesis, floorplan and placement with the tile as a macro |
-| `make top` | the top through its clock tree, routing, the ECO on the routed database and GDS, on the tile's committed views; the top's stages run at 12 threads (`TOP_CORES`), the tile's at 8 (`NUM_CORES`), and each count is part of its stages' key. The ECO (`flow/mxu/eco.tcl`, `ECO_MODE = swap_hold`) swaps cells between LVT and RVT on extracted parasitics, which changes no wire, then in a session of its own moves clock leaves and port registers, mends slew and gives the hold misses that are left delay cells, and `flow/mxu/eco_route.tcl` routes every signal net again. `make mxu-eco-final` (`flow/mxu/eco_final.tcl`) swaps again on the rerouted database. `make mxu-eco-trim` (`flow/mxu/eco_trim.tcl`, `flow/mxu/eco_trim_route.tcl`) then swaps drivers over 300 ps of slew to LVT, gives register clock pins over 55 ps of clock slew a copy of their leaf buffer and port paths under 10 ps of hold a delay cell, and routes every signal net again. `ECO_MODE = repair` is the repair round that top-r16 ran at commit 77363b5 |
+| `make top` | the top through its clock tree, routing, the ECO on the routed database and GDS, on the tile's committed views; the top's stages run at 12 threads (`TOP_CORES`), the tile's at 8 (`NUM_CORES`), and each count is part of its stages' key. The ECO (`flow/mxu/eco.tcl`, `ECO_MODE = swap_hold`) swaps cells between LVT and RVT on extracted parasitics, which changes no wire, then in a session of its own moves clock leaves and port registers, mends slew and gives the hold misses that are left delay cells, and `flow/mxu/eco_route.tcl` routes every signal net again. `make mxu-eco-final` (`flow/mxu/eco_final.tcl`) swaps again on the rerouted database. `make mxu-eco-trim` (`flow/mxu/eco_trim.tcl`, `flow/mxu/eco_trim_route.tcl`) then swaps drivers over 300 ps of slew to LVT, gives register clock pins over 55 ps of clock slew a copy of their leaf buffer, puts delay cells ahead of port paths under 10 ps of hold and of paths that leave a tile under 12 ps of hold, and routes every signal net again. `ECO_MODE = repair` is the repair round that top-r16 ran at commit 77363b5 |
 | `make check-scan-tile`, `check-scan-top`, `check-xreset`, `check-capture-fault`, `check-selftest` | scan shift through every chain, the four-state reset simulation, a stuck clock-gate enable seen in capture, and those checks on bad inputs |
 | `make check-flat`, `check-ir-total`, `check-clock-gate-slew`, `check-formal` | flat timing of both levels, their combined static drop, the clock slew at every clock-gate CLK pin at TT, and the RESULTS counter's unit proof |
 | `make views`, `views-commit`, `check-views`, `check-views-selftest` | the top's hand-off views from its final database (under `build/mxu/views/`), the small ones copied into `views/`, and the top's Liberty held to its sign-off at the ports (and refused when written wrongly) |

@@ -5,7 +5,7 @@ databases. They are generated and must not be edited: `make views` writes the to
 and `make views-commit` copies the small ones, with the tile's own views from `build/mxu_tile/`, into this folder.
 The sign-off configurations hold the committed files to the built ones (`[[rebuilt]]` in `signoff/mxu.toml` and
 `signoff/mxu_tile.toml`), so the views are written and committed again after every change to either level. The
-committed files are those of run top-r18 and, for the tile, of tile-r7 (byte for byte tile-r4's). The figures below
+committed files are those of run top-r19 and, for the tile, of tile-r7 (byte for byte tile-r4's). The figures below
 are from the views of run top-r13 and tile-r4 unless they name another run.
 
 | file | content | written by |
@@ -76,12 +76,12 @@ propagation, the case analysis, the derates, the port drivers and loads and the 
 and exception carries the comment that gives its reason in the source file. Times are in ps and capacitances in fF.
 
 With both corners loaded, the helper takes the register that lies nearest the mean at both. The registers are those
-of one layout and change with every layout, so the files of run top-r18 name the following:
+of one layout and change with every layout, so the files of run top-r19 name the following:
 
 | mode | `clk` | `aclk` |
 |---|---|---|
-| func | `g_slot[7].u_fill_slice/write_word[97]$_DFF_P_/CLK` | `u_regs/s_axi_rdata[17]$_SDFFCE_PP0P_/CLK` |
-| shift | `g_slot[7].u_fill_slice/write_word[97]$_DFF_P_/CLK` | `u_regs/s_axi_rdata[17]$_SDFFCE_PP0P_/CLK` |
+| func | `g_slot[7].u_fill_slice/write_word[97]$_DFF_P_/CLK` | `u_control_reset_sync/first_stage$_DFF_PN0_/CLK` |
+| shift | `g_slot[7].u_fill_slice/write_word[97]$_DFF_P_/CLK` | `u_control_reset_sync/first_stage$_DFF_PN0_/CLK` |
 
 The same session then reads the hand-off file as a second mode, with the helper's commands removed, and compares the
 two modes at SS and FF. It compares the worst setup and hold slack, and the worst setup and hold slack at every input
@@ -97,6 +97,8 @@ each run every slack was equal in both modes (the flow's extraction, so not sign
 | top-r17 | shift | 3,668 | 161,452 | +1532.109 ps | +0.607 ps |
 | top-r18 | func | 3,500 | 111,964 | +18.968 ps | +4.463 ps |
 | top-r18 | shift | 3,668 | 161,452 | +1536.759 ps | +4.463 ps |
+| top-r19 | func | 3,500 | 111,964 | +18.513 ps | +3.023 ps |
+| top-r19 | shift | 3,668 | 161,452 | +1533.730 ps | +3.023 ps |
 
 From top-r17 on, the shift file times `scan_en` and the registers behind the clock gates, which top-r13's held at 1.
 
