@@ -115,7 +115,7 @@ The project needs the machine's EDA tools and nothing from a package registry:
 | `make mxu_tile-place` | tile synthesis, floorplan and placement (databases under `build/mxu_tile/`) |
 | `make tile` | the tile through GDS and its timing views |
 | `make mxu-place` | top synthesis, floorplan and placement with the tile as a macro |
-| `make top` | the top through its clock tree, routing, the ECO on the routed database and GDS, on the tile's committed views; the top's stages run at 12 threads (`TOP_CORES`), the tile's at 8 (`NUM_CORES`), and each count is part of its stages' key. The ECO (`flow/mxu/eco.tcl`, `ECO_MODE = swap_hold`) swaps cells between LVT and RVT on extracted parasitics, which changes no wire, then in a session of its own moves clock leaves and port registers, mends slew and gives the hold misses that are left delay cells, and `flow/mxu/eco_route.tcl` routes every signal net again. `make mxu-eco-final` (`flow/mxu/eco_final.tcl`) swaps again on the rerouted database. `make mxu-eco-trim` (`flow/mxu/eco_trim.tcl`, `flow/mxu/eco_trim_route.tcl`) then swaps drivers over 300 ps of slew to LVT, gives register clock pins over 55 ps of clock slew a copy of their leaf buffer, puts delay cells ahead of port paths under 10 ps of hold and of paths that leave a tile under 12 ps of hold, and routes every signal net again. `ECO_MODE = repair` is the repair round that top-r16 ran at commit 77363b5 |
+| `make top` | the top through its clock tree, routing, the ECO stages (`make mxu-eco`, `mxu-eco-final`, `mxu-eco-trim`) and GDS, on the tile's committed views, as listed under Status; the top's stages run at 12 threads (`TOP_CORES`), the tile's at 8 (`NUM_CORES`), and each count is part of its stages' key |
 | `make check-scan-tile`, `check-scan-top`, `check-xreset`, `check-capture-fault`, `check-selftest` | scan shift through every chain, the four-state reset simulation, a stuck clock-gate enable seen in capture, and those checks on bad inputs |
 | `make check-flat`, `check-ir-total`, `check-clock-gate-slew`, `check-formal` | flat timing of both levels, their combined static drop, the clock slew at every clock-gate CLK pin at TT, and the RESULTS counter's unit proof |
 | `make views`, `views-commit`, `check-views`, `check-views-selftest` | the top's hand-off views from its final database (under `build/mxu/views/`), the small ones copied into `views/`, and the top's Liberty held to its sign-off at the ports (and refused when written wrongly) |
