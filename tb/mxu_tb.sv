@@ -306,12 +306,14 @@ module mxu_tb;
   int wgt_idle_pct = 0;
   int wgt_base = 0;
   bit wgt_paced = 1'b0;
+  int wgt_accept_cycle = 0;
   always @(posedge clk) begin
     int sent;
     sent = wgt_sent;
     if (wgt_valid && wgt_ready) begin
       sent++;
       count_wgt_words++;
+      wgt_accept_cycle = cycle;
       if (wgt_paced) begin
         wgt_next = cycle + 1 + pass_wgt_gap[(sent - 1) / WORDS_PER_PASS];
         if (sent % WORDS_PER_PASS == 0 && sent / WORDS_PER_PASS < case_passes)
@@ -1247,6 +1249,117 @@ module mxu_tb;
 
   localparam logic [7:0] COUNTERS [3] = '{REG_PASSES, REG_RESULTS, REG_STARVED};
 
+  // STATUS around the end of a load. Each trial is one load of a pass after a core reset, with ENABLE set and no
+  // step stored, and takes one STATUS read captured a chosen number of clk cycles after the pass's last weight beat.
+  // The capture cycle of a read is two clk cycles after the aclk edge that takes its address (interface
+  // specification, AXI4-Lite timing).
+  task automatic load_trial(input int phase, output int last_beat);
+    int waited;
+    core_reset(2, 0.3, 0);
+    wait_clk(8);
+    @(posedge s_axi_aclk);
+    #(SKEW);
+    wgt_sent = 0;
+    wgt_paced = 1'b0;
+    wgt_idle_pct = 0;
+    wgt_next = cycle + 1 + phase;
+    wgt_words = WORDS_PER_PASS;
+    waited = 0;
+    while (wgt_sent < WORDS_PER_PASS && waited < 4 * WORDS_PER_PASS) begin
+      @(posedge clk);
+      #(SKEW);
+      waited++;
+    end
+    if (wgt_sent < WORDS_PER_PASS)
+      fail($sformatf("load at the end: %0d of %0d weight beats accepted after a core reset", wgt_sent, WORDS_PER_PASS));
+    last_beat = wgt_accept_cycle;
+  endtask
+
+  // a STATUS read captured in cycle `from + offset` or, where no aclk edge allows that, one cycle later; `at` is
+  // the capture cycle relative to `from`
+  task automatic status_at(input int from, input int offset, output int at, output logic [31:0] value);
+    logic [1:0] response;
+    bit done;
+    @(posedge s_axi_aclk);
+    #(SKEW);
+    while (cycle + 3 < from + offset)
+      @(posedge s_axi_aclk) #(SKEW);
+    axi_read_timed(REG_STATUS, 0, value, response, done);
+    count_status++;
+    at = mr_clk_cycle + 2 - from;
+    if (!done || value[31:6] !== '0)
+      fail($sformatf("load at the end: STATUS read %0d cycles after the last beat returned %h", at, value));
+  endtask
+
+  // The last word of the load is issued in the last cycle t with LOADING set. It is in W4 in t + 4, so IDLE is low
+  // through t + 4 and high from t + 5; half 0 is free from t + 2, the cycle after the bank read of the last word
+  // (interface specification, control registers; specification, weight load). One sweep covers every cycle from
+  // the last read with LOADING set to seven cycles after it falls, in both phases of the stream against aclk.
+  task automatic load_end_status();
+    logic [5:0] seen [int];
+    logic [31:0] value;
+    logic [5:0] expected;
+    int last_beat;
+    int at;
+    int loading_last;
+    int loading_gone;
+    int t;
+    rready_mode = 0;
+    bready_mode = 0;
+    enable_engine(1'b1);
+
+    // a first load, read back to back until LOADING has been seen and has fallen
+    load_trial(0, last_beat);
+    loading_last = -1;
+    loading_gone = -1;
+    for (int n = 0; n < 64 && loading_gone < 0; n++) begin
+      status_at(last_beat, 0, at, value);
+      seen[at] = value[5:0];
+      if (value[5])
+        loading_last = at;
+      else if (loading_last >= 0)
+        loading_gone = at;
+    end
+    if (loading_gone < 0) begin
+      fail($sformatf("load at the end: LOADING %s within 64 reads of the last weight beat",
+                     loading_last < 0 ? "never set" : "never cleared"));
+      return;
+    end
+
+    for (int phase = 0; phase < 2; phase++)
+      for (int offset = loading_last; offset <= loading_gone + 7; offset += 2) begin
+        load_trial(phase, last_beat);
+        status_at(last_beat, offset, at, value);
+        if (seen.exists(at) && seen[at] !== value[5:0])
+          fail($sformatf("load at the end: STATUS %0d cycles after the last beat reads %h in one load and %h in another",
+                         at, seen[at], value[5:0]));
+        seen[at] = value[5:0];
+      end
+
+    // the cycle of the last word, and every cycle up to t + 6 read at least once
+    t = loading_last;
+    foreach (seen[r])
+      if (r > t && r < loading_gone && seen[r][5])
+        t = r;
+    for (int k = 0; k <= 6; k++)
+      if (!seen.exists(t + k))
+        fail($sformatf("load at the end: no read captured %0d cycles after the last word's issue", k));
+    foreach (seen[r])
+      if (r >= loading_last) begin
+        // LOADING, HALF1_FULL, HALF0_FULL, RING_FULL, RING_EMPTY, IDLE
+        expected = {r <= t, 1'b0, r <= t + 1, 1'b0, 1'b1, r >= t + 5};
+        if (seen[r] !== expected)
+          fail($sformatf("load at the end: STATUS reads %h %0d cycles after the last word's issue, expected %h",
+                         seen[r], r - t, expected));
+      end
+    at = 0;
+    foreach (seen[r])
+      if (r >= loading_last)
+        at++;
+    $display("load at the end: %0d cycles read, from %0d cycles before the last word's issue to %0d after it",
+             at, t - loading_last, loading_gone + 7 - t);
+  endtask
+
   // runs
   task automatic run_workload();
     load_case("workload");
@@ -1581,6 +1694,7 @@ module mxu_tb;
     axi_write(REG_COMMAND, 32'h1);
     expect_register(REG_RESULTS, 0, "after CLEAR");
     expect_register(REG_STARVED, 0, "after CLEAR with no pass running");
+    load_end_status();
   endtask
 
   // core reset after each beat position of a step, also in a pause of the link, mid weight stream, and on the
