@@ -45,6 +45,11 @@ was made at commit 1678ff9. The commit that follows this run's record corrects t
 stage of its level, so `make` from that commit on builds both levels again from synthesis. That rebuild has not been
 run.
 
+The testbench's `axi` run reads `STATUS` in every cycle around the end of a load, one read per load after a core
+reset: `IDLE` stays low through the cycle in which the last word is in W4 and rises in the next. This check came after
+the `make signoff` run. The function checks of the top (lock, design, bench, coverage and mutants) pass with it; its
+gate-level simulation has not been run, since that needs the rebuilt layout's final netlist.
+
 How the top is built (`make top`, at 12 threads):
 - The top is built on the tile's committed views, which sign-off holds to the rebuilt tile's, so it need not wait
   for the tile. Every routing session sees the tile's routing abstract, without the M5 obstruction of its master.
